@@ -243,16 +243,21 @@ signoff-early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_DIR)/placed.odb
 
 # The routed design through the sign-off command and every own check. Each
-# runs even when one before it fails, and the target fails if any did.
+# runs even when one before it fails, and the target fails if any did. The
+# two revisions' sign-off runs go side by side, each logged to a file.
 SIGNOFF_DIR := build/signoff
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
-OWN_CHECKS := check-final check-floorplan-bad clock-report check-clock-bad check-reset check-reset-bad check-handoff-bad
+OWN_CHECKS := check-final check-floorplan-bad clock-report check-clock-bad check-reset check-reset-bad check-handoff-bad \
+    check-register-cones check-register-cones-bad
 
 signoff: $(FLOW_DIR)/final.gds handoff layout-image eco-gds eco-handoff
 	@failed=""; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) || failed="$$failed sign-off"; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)-eco $(SIGNOFF_RECORD) || failed="$$failed sign-off-eco"; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) > $(SIGNOFF_DIR).log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)-eco $(SIGNOFF_RECORD) > $(SIGNOFF_DIR)-eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed sign-off"; \
+	wait $$eco || failed="$$failed sign-off-eco"; \
+	grep -v '^Warning' $(SIGNOFF_DIR).log; grep -v '^Warning' $(SIGNOFF_DIR)-eco.log; \
 	for check in $(OWN_CHECKS) $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	for check in check-scan check-scan-bad; do \
 	    $(MAKE) --no-print-directory $$check SCAN_STAGE=final || failed="$$failed $$check"; \
@@ -269,3 +274,4 @@ test: model-test signoff-ci check-reset check-reset-bad check-unit check-unit-ba
 
 include flow/checks.mk
 include flow/eco.mk
+include flow/register_cones.mk

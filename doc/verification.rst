@@ -55,10 +55,12 @@ the LMS and configuration state. That is simulation, not a proof.
 Own checks
 ----------
 
-Three short simulations of our own cover what the sign-off command and the
-testbench leave to the project. One shifts bits through every scan chain of
-the placed or routed netlist, one checks that no control output of the RTL is
-unknown after reset, and one times the skew FIFO flush rules edge by edge. Each is a make target that prints one PASS or FAIL line and exits
+Three short simulations and one proof of our own cover what the sign-off
+command and the testbench leave to the project. One shifts bits through every
+scan chain of the placed or routed netlist, one checks that no control output
+of the RTL is unknown after reset, and one times the skew FIFO flush rules
+edge by edge. The proof stands in for the registers that sign-off's RTL check
+reports wrongly. Each is a make target that prints one PASS or FAIL line and exits
 non-zero on failure, and each has a twin that feeds it a damaged input made by
 a script. The twin passes only when the check fails with the lines listed in
 the case's ``expected.txt`` under ``tests/cases``.
@@ -95,6 +97,14 @@ the case's ``expected.txt`` under ``tests/cases``.
      - 13 copies of those files, one fault each (``tests/unit/damage.py``)
      - Icarus
      - about 6 seconds
+   * - ``check-register-cones``
+     - ``rtl/`` and the hand-off netlist of each revision
+     - Yosys
+     - about 3 minutes
+   * - ``check-register-cones-bad``
+     - that netlist with one gate of a cone swapped
+     - Yosys
+     - about 3 minutes
 
 Everything they write goes to ``build/checks``. ``make signoff`` also runs
 the scan shift on the routed netlist (``SCAN_STAGE=final``) and the floorplan
@@ -208,3 +218,37 @@ a flush leaves alone, and a detector reset. Each of the 13 damaged copies
 must fail the rule it targets. The faults are exact text edits of the two
 files, so a rewrite of those lines stops ``check-unit-bad`` until
 ``tests/unit/damage.py`` follows it.
+
+Register cones
+~~~~~~~~~~~~~~
+
+Sign-off's RTL check reports 21 LMS residual registers as different in the
+final netlist, which its own equivalence check contradicts
+(:doc:`../runs/rtl_check`). ``check-register-cones`` stands in for it. For
+each chosen register it proves that the next state in the hand-off netlist is
+the same function as in the RTL. The default list is every bit of
+``u_lms_adapt.g_variant[*].residual_value``, ``sum_e67`` and ``carry_e67``
+(81 registers), which covers both sets that the command has named.
+
+Yosys flattens both sides to single-bit gates. The RTL is read as synthesis
+reads it, and the netlist with each cell's function from the slow-corner
+Liberty files. Every flip-flop output, macro output and primary input is a
+free cut point, paired by name, and ``scan_enable`` is held at 0. An SDFH
+stores the inverse of its D pin, which the check takes from the Liberty
+function. A value that the RTL leaves undefined (an array read out of range)
+is a don't-care. Synthesis merged 126 RTL registers with equal next states
+into others, so an RTL register without a partner joins a kept one only after
+a proof shows both next states equal (``classes.txt``). Each register then
+gets one SAT proof.
+
+A register passes only when its proof finishes. A difference is printed with
+a counterexample, and an unpaired cut point, an undriven net, a pattern that
+matches nothing, a time-out or a tool error fails the check. The bad twin
+turns one XNOR2 in the cone of ``g_variant[0].residual_value[10]`` into an
+XOR2 and passes only when that register is reported as different.
+
+The check looks at one clock step and assumes that paired registers already
+agree, so it says nothing of registers outside the list, of reset values,
+clocks, clock gates, scan shift or the macros. On the base revision's
+hand-off netlist all 81 registers are proved.
+

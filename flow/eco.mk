@@ -3,9 +3,10 @@
 ECO_DIR := build/eco
 ECO_FLOW_SDC := eco/npd_detector_eco_flow.sdc
 ECO_FUNC_SDC := eco/npd_detector_eco_func.sdc
-ECO_INPUTS := eco/eco.tcl $(wildcard eco/*.sdc) flow/setup.tcl flow/config.mk
+ECO_INPUTS := eco/eco.tcl eco/gcell_edges.tcl $(wildcard eco/*.sdc) flow/setup.tcl flow/config.mk
 
-.PHONY: eco eco-gds eco-handoff eco-clock-report eco-check-final eco-check-final-bad eco-port-report eco-check-scan eco-check-scan-bad
+.PHONY: eco eco-gds eco-handoff eco-clock-report eco-check-final eco-check-final-bad eco-port-report eco-check-scan eco-check-scan-bad \
+    eco-check-register-cones
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.spef &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(ECO_INPUTS)
 	@mkdir -p $(ECO_DIR)
@@ -68,8 +69,14 @@ eco-check-scan-bad: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory check-scan-bad SCAN_STAGE=$(ECO_SCAN_STAGE) \
 	    SCAN_CHECK_DIR=$(CHECKS_DIR)/scan_eco SCAN_BAD_DIR=$(CHECKS_DIR)/scan_bad_eco
 
+# Next-state cones of the registers that sign-off's RTL check reports, in the ECO netlist
+eco-check-register-cones:
+	$(MAKE) --no-print-directory check-register-cones REGISTER_CONES_NETLIST=$(HANDOFF_DIR)/eco/$(DESIGN).v \
+	    REGISTER_CONES_DIR=$(CHECKS_DIR)/register_cones_eco
+
 # Own checks of the ECO revision, run by make signoff
-ECO_CHECKS := eco-check-final eco-check-final-bad eco-clock-report eco-port-report eco-check-scan eco-check-scan-bad
+ECO_CHECKS := eco-check-final eco-check-final-bad eco-clock-report eco-port-report eco-check-scan eco-check-scan-bad \
+    eco-check-register-cones
 
 # Hand-off views of the ECO revision
 $(eval $(call handoff_views,eco,$(ECO_DIR),$(ECO_FUNC_SDC),eco/npd_detector_eco_shift.sdc))
