@@ -382,7 +382,8 @@ proc hold_wiring {block over_change tile near_route near_tile} {
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
         }
         dict set held [$net getName] [list $net [$net getWire] $guides]
         $net clearGuides
@@ -402,9 +403,12 @@ proc release_wiring {net wire guides} {
     }
     $net clearSpecial
     $wire attach $net
+    # A guide that loses its pin flag stops the next router run (DRT-0218).
     foreach guide $guides {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper on_pin
+        set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $copy setIsJumper $jumper
+        $copy setIsConnectedToTerm $on_pin
     }
 }
 
