@@ -77,8 +77,11 @@ Clock latency
 -------------
 
 The top level balances its own flip-flops against these arrivals. They are
-from the sign-off run of the base revision, with extracted parasitics, and
-are the same in the ECO revision, whose tree is unchanged.
+from the sign-off run of the base revision in the closure run, with
+extracted parasitics, and are the same in the ECO revision, whose tree is
+unchanged. On the release run's database the figures at SS and FF are within
+1.2 ps of these (a mean of 300 ps at SS, port registers from -8.1 to
++9.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +145,10 @@ Supply enters on M9 where the block's straps meet its north and south
 edges, one point for each strap end, as an abutting chip grid would feed it
 (``[power]`` in ``signoff/npd_detector.toml`` lists the points). The M9
 straps are 1.6 um wide, one of each net every 4.32 um. Sign-off puts the
-workload's power at 89.0 mW, 68 mW of it in the register files, whose
+workload's power at 89.0 mW in the release run, 68 mW of it in the register files, whose
 typical-only views give each about 5 to 6.4 mW, more than the 2.0 mW for each
 64x64, 1.2 mW for each 128x64 and 0.8 mW for the delay line that the
 requirements state. At that power the static drop inside the block is
-9.0 mV on VDD and 9.1 mV on VSS (1.28% and 1.30% of 0.7 V), against its 2%
+8.9 mV on VDD and 9.1 mV on VSS (1.27% and 1.30% of 0.7 V), against its 2%
 per rail, so with the stated macro powers it would be lower. The chip's own
 grid drop up to the feed points adds to this.

@@ -249,6 +249,6 @@ XOR2 and passes only when that register is reported as different.
 
 The check looks at one clock step and assumes that paired registers already
 agree, so it says nothing of registers outside the list, of reset values,
-clocks, clock gates, scan shift or the macros. On the base revision's
-hand-off netlist all 81 registers are proved.
+clocks, clock gates, scan shift or the macros. In the release run all 81
+registers are proved in both revisions' hand-off netlists.
 

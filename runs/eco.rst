@@ -4,11 +4,17 @@ ECO revision on the closed base
 The ECO revision gives the sample and decision ports 650 ps outside the
 block in the functional mode, in place of 500 ps, and moves the decoder bus
 exit (``decoder_out_valid``, ``decoder_out_data[143:0]``) from the north edge
-to the north half of the east edge with its 600 ps budget. ``eco/eco.tcl``
-(``make eco``, 4 threads, 14 minutes) ran on the final database of the
-closure run (:doc:`closure`) with the ECO's constraints. RTL and netlist
-logic are unchanged. Parasitics come from OpenROAD's extraction in the script
-and from sign-off's own in the sign-off run.
+to the north half of the east edge with its 600 ps budget. ``make eco`` runs
+three scripts on the base's final database with the ECO's constraints:
+``eco/eco.tcl`` moves the pins, repairs and routes, ``eco/eco_round.tcl``
+repairs spacing faults in up to five rounds, each in a session of its own,
+and ``eco/eco_finish.tcl`` fills and writes the final database. RTL and
+netlist logic are unchanged. Parasitics come from OpenROAD's extraction in
+the scripts and from sign-off's own in the sign-off run.
+
+The figures below come from the release run (:doc:`release`), at 8 threads
+on the base database of that run. The first run of the ECO, on the closure
+run's database, is summarised at the end.
 
 What the script did
 -------------------
@@ -18,8 +24,9 @@ from y = 97.5 um to 125.2 um, beside the second register stage of the bus.
 Repair under the ECO constraints was held to the 811 nets between those ports
 and their boundary registers. It found two slew misses on the lengthened exit
 wires and buffered them; setup and hold needed nothing. Every other routed
-net was held as fixed wiring for the router, 149 nets were routed again, and
-the router finished with no violation in 2.8 minutes.
+net was held as fixed wiring for the router, except the 3,022 nets with wires
+within a micron of the new routes' guides, and 149 nets were routed again.
+The router finished with no violation in 13.4 minutes.
 
 .. code-block:: text
 
@@ -29,7 +36,45 @@ the router finished with no violation in 2.8 minutes.
    eco: cells moved 0
    eco: cells removed 0
    eco: no clock-tree cell changed (6262 cells compared by master, location and orientation)
-   eco: 0 routing violations left (reports/eco_drc.rpt)
+   eco: 75190 nets held, 1 left free over changed cells and 3022 near the nets to route, in 49 s
+   eco: 0 routing violations left (eco_drc.rpt)
+
+Spacing faults across gcell edges
+---------------------------------
+
+The router judges spacing inside the gcells that it works on, and an
+end-of-line or corner fault that spans a gcell edge can pass it unseen. In
+the first run of the ECO, sign-off's routing check found such faults where
+new wires met held ones, and after the near nets were freed it still found
+two (four markers), on wires that the base database already had in the
+same place. The router's check on gcell grids of 2 and 3 um over the region
+of the new routes finds them. Each round takes the pairs of signal nets
+that both grids show, routes both nets again with every other net held
+except those that cross the fault's micron tiles, and the next round checks
+again:
+
+.. code-block:: text
+
+   eco: round 1: 3 spacing faults across gcell edges (_66410_ _67513_, net12104 _66327_, net12796 _66231_), found in 45 s
+   eco: round 1: 6 nets routed again
+   eco: 4 routing violations left (eco_drc_1.rpt)
+   eco: round 2: 5 spacing faults across gcell edges (net12090 net12072, net12796 _66267_), found in 59 s
+   eco: round 2: 4 nets routed again
+   eco: 0 routing violations left (eco_drc_2.rpt)
+   eco: round 3: 4 spacing faults across gcell edges (net12796 _67705_), found in 46 s
+   eco: round 3: 2 nets routed again
+   eco: 0 routing violations left (eco_drc_3.rpt)
+   eco: round 4: 0 spacing faults across gcell edges (), found in 43 s
+
+Two of the first round's pairs lie on the gcell line at 86 um that our
+check of the whole base database also shows. ``net12796`` met a new held
+neighbor in each round until the third. A round in the same session as the
+router stopped it with DRT-0053 at its second run, and a check in the same
+session left the router's whole design loaded (a first pass of more than
+20 minutes), so the check and each round run in sessions of their own.
+Guides that the script sets aside are put back with their jumper and pin
+flags, since a guide without its pin flag stopped the router with
+DRT-0218.
 
 Before and after
 ----------------
@@ -41,34 +86,35 @@ Before and after
      - base, ECO constraints
      - ECO revision
    * - worst setup at SS, whole design (ps)
-     - +6.7
-     - +6.7
+     - +4.3
+     - +4.3
    * - worst hold at FF, whole design (ps)
-     - +8.2
-     - +8.2
+     - +8.4
+     - +8.4
    * - sample ports, setup at SS / hold at FF (ps), 650 ps budget
-     - +318.3 / +25.8
-     - +318.3 / +25.8
+     - +319.9 / +25.6
+     - +319.9 / +25.6
    * - decision ports, setup at SS / hold at FF (ps), 650 ps budget
-     - +363.8 / +58.7
-     - +363.7 / +58.7
+     - +366.3 / +58.2
+     - +366.3 / +58.2
    * - decoder bus exit, setup at SS / hold at FF (ps), 600 ps budget
-     - +326.6 / +83.7 (north edge)
-     - +346.2 / +83.9 (east edge)
+     - +324.2 / +84.8 (north edge)
+     - +345.8 / +85.2 (east edge)
    * - ``det_clk`` skew at SS / FF (ps)
-     - 49.8 / 37.5
-     - 49.8 / 37.5
+     - 48.7 / 36.7
+     - 48.7 / 36.7
    * - macro clock pins against the mean at SS (ps)
-     - -22.3 to +11.3
-     - -22.3 to +11.3
+     - -21.2 to +11.6
+     - -21.3 to +11.6
    * - port registers against the mean at SS (ps)
-     - -8.7 to +9.4
-     - -8.7 to +9.4
+     - -8.1 to +9.3
+     - -8.1 to +9.3
    * - cells added, resized, moved (limit 1,500 in all)
      - n/a
      - 2, 0, 0
 
-The boundary registers leave the tightened ports with more than 300 ps of
+The slack figures are the flow's extraction in the ECO scripts. The
+boundary registers leave the tightened ports with more than 300 ps of
 setup slack, so the budgets needed no repair. The exit moved about 30 um
 closer to the second register stage, which sits in the north-east corner,
 and its setup slack grew.
@@ -77,41 +123,33 @@ Sign-off
 --------
 
 ``signoff run signoff/npd_detector_eco.toml`` ran whole on the ECO database
-(26 minutes) and gave **SIGNOFF FAIL**: 28 checks passed, and rtl and routing
-failed.
+of the release run (about 27 minutes) and gave **SIGNOFF OPEN**: 28 checks
+passed, and only rtl is open, as a fault of the command (the same 21 LMS
+registers as in the base).
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed
+   PASS  frozen       5 of 5 items passed, 502 s
+         note: pins: frozen.except allows 145 changes
+   PASS  routing      6 of 6 items passed, 1364 s
    PASS  goals        7 of 7 items passed   (eco_cells_changed = 2, at most 1,500)
    PASS  faults       1 of 1 items passed   (ECO constraints back at 500 ps fail the port report)
-   FAIL  routing      5 of 9 items passed
-         fail rules/Corner_Spacing/M4: clknet_6_61_0_det_clk_regs and decoder_out_data[15] at 183.500 100.500 um
-         fail rules/Lef58EolKeepOut/M3: 3, _66379_ and net12052 at 194.69 61.48 um
-         fail rules/Lef58EolKeepOut/M4: 3, _66426_ and net12061 at 186.92 76.85 um
-         fail rules/Lef58SpacingEndOfLine/M3: 1, _66379_ and net12052 at 194.697 61.480 um
-   FAIL  rtl          5 of 6 items passed   (the same 21 LMS registers as in the base)
-   SIGNOFF FAIL npd_detector_eco (not signed off): 28 passed; failed: rtl, routing
+   OPEN  rtl          5 of 6 items passed, 1363 s
+   SIGNOFF OPEN npd_detector_eco (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, record
 
-The routing markers lie where the two new buffers' nets and one moved exit
-net meet wires that the script held as fixed special wiring while the
-router worked. The router's own check found no violation, so it did not see
-those rules against the held wires. Both items now stand in
-``signoff/pending``; the run was not repeated with them. The fix is a
-last pass of the detailed router with every net regular, which costs about
-24 minutes a pass on this design and was not run.
-
-Two further points are open as faults of the command. The locked limits
+One more point is open as a fault of the command. The locked limits
 come first in the configuration and their 500 ps entries bind the sample
 and decision ports, so the ECO's 650 ps entries never judge them: the sdc
 check passes with the ECO constraints set back to 500 ps and fails at
 400 ps. ``eco/port_report.tcl`` (``make eco-port-report``) holds those ports
 to 650 ps instead, and the ``[[fault]]`` of the ECO's configuration shows it
-failing on the 500 ps constraints. The shift mode keeps the functional
+failing on the 500 ps constraints. That row of ``signoff/pending`` carries a
+key of the project's own (``eco-port-entries``), since sign-off rejects a
+row under a check that does not fail. The shift mode keeps the functional
 budgets of its revision, as in the base, so its sample and decision ports
 also carry 650 ps.
 
-Own checks on the ECO database, each passed:
+Own checks on the ECO database of the release run, each passed:
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +160,24 @@ Own checks on the ECO database, each passed:
        east edge, macros, chains, layers, Vt mix, utilization)
      - PASS; the base database fails it on every exit pin, as it should
    * - ``make eco-clock-report``
-     - PASS, skew 49.8 ps at SS and 37.5 ps at FF, unchanged
+     - PASS, skew 48.7 ps at SS and 36.7 ps at FF, as in the base
    * - ``make eco-port-report``
      - PASS, every sample, decision and exit port within its budget
    * - ``make eco-check-scan``
      - PASS, 8 chains and 4,975 flip-flops; the damaged twin fails
+   * - ``make eco-check-register-cones``
+     - PASS, 81 of 81 LMS registers proved
    * - ``make eco-handoff``
      - every view read back
 
-The comment of the ECO's functional SDC was reworded after these runs; its
-commands are unchanged.
+First run
+---------
+
+The first run of the ECO (commit a2d3f20, 4 threads) on the closure run's
+database held every net but the changed ones, and the router finished with
+no violation in 2.8 minutes. Its whole sign-off run gave SIGNOFF FAIL on
+routing and rtl: 8 markers where rerouted nets met wires held as special
+wiring, which the router does not check for end-of-line and corner spacing.
+With the nets near the new routes freed, sign-off's routing check alone
+(``--only routing``) found 4 markers at two places, on wires that the base
+database already had, which led to the repair rounds above.

@@ -128,3 +128,21 @@ includes the 2,537 um² of the register files, except in the sizing row.
      - 0
      - 0 from the router; 8 routing markers in sign-off where new wires meet held ones
      - 13,038 plus two buffers
+   * - :doc:`release run <release>`, base, from a fresh clone
+     - b92e75f
+     - detailed route, fill, closure, whole sign-off run
+     - +4.3
+     - 0
+     - +8.4
+     - 0
+     - 0 from the router; none in sign-off's routing check or in 55 DRC windows
+     - 13,037
+   * - :doc:`release run <release>`, :doc:`ECO revision <eco>`
+     - b92e75f
+     - ECO on the final database with four rounds of spacing repair, whole sign-off run
+     - +4.3
+     - 0
+     - +8.4
+     - 0
+     - 0 from the router after four rounds of spacing repair; none in sign-off's routing check or in 55 DRC windows
+     - 13,037 plus two buffers

@@ -106,3 +106,28 @@ of its sampled points (``--seed 2``) names six other registers instead
 verdict follows the sample, not the netlist. The item stays open in
 ``signoff/pending`` as a fault of the command, and no own check covers
 these 21 registers beyond the bench.
+
+Another run, and an own proof
+-----------------------------
+
+The check ran once more on the same final netlist (``signoff run --only
+rtl``, 252 s) and gave the same 21 registers, with 379 points undecided. We
+then wrote our own proof for the registers in question
+(``make check-register-cones``, see :doc:`../doc/verification`). It pairs
+every flip-flop of the hand-off netlist with its RTL register by name, cuts
+both sides at every register, macro output and input, and proves each
+chosen register's next state with a SAT solver:
+
+.. code-block:: text
+
+   register cones: PASS (81 of 81 registers proved)
+
+The 81 registers are every bit of the three LMS residual registers and of
+``sum_e67`` and ``carry_e67``, so they include both sets that the command has
+named. The same proof fails on a copy of the netlist with one XNOR2 of a
+cone turned into an XOR2, and names that register with a counterexample.
+None of these registers differs from the RTL, and the row stays open as a
+fault of the command, with this proof standing in for it. In the release
+run (:doc:`release`) the command named the same 21 registers in both
+revisions, and the proof passed on both hand-off netlists.
+
