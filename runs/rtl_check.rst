@@ -111,8 +111,8 @@ Another run, and an own proof
 -----------------------------
 
 The check ran once more on the same final netlist (``signoff run --only
-rtl``, 252 s) and gave the same 21 registers, with 379 points undecided. We
-then wrote our own proof for the registers in question
+rtl``, 252 s) and gave the same 21 registers, with 379 points undecided. An
+own proof was then written for the registers in question
 (``make check-register-cones``, see :doc:`../doc/verification`). It pairs
 every flip-flop of the hand-off netlist with its RTL register by name, cuts
 both sides at every register, macro output and input, and proves each
@@ -131,3 +131,51 @@ fault of the command, with this proof standing in for it. In the release
 run (:doc:`release`) the command named the same 21 registers in both
 revisions, and the proof passed on both hand-off netlists.
 
+
+The out-of-range read: a trial, not kept
+-----------------------------------------
+
+The synthesis log of the release run holds 306 warnings of one kind, on six
+wires:
+
+.. code-block:: text
+
+   Warning: Wire lms_adapt$npd_detector.u_lms_adapt.$memory\correction_sum_e67$rdmux[0][1][1]$b$4285 [4] is used but has no driver.
+
+They are the fourth leg of the read multiplexers of ``correction_sum_e67``
+and ``correction_carry_e67``, which have three rows and are read with the
+2-bit ``older_step_index``. The index is formed by a priority choice of
+three values (none, rise, fall) and never reaches 3, so the leg is never
+selected; synthesis ties it to 0 after mapping. These multiplexers feed
+exactly the residual registers that the command names, so the read was a
+candidate for the disagreement: an index out of range, which two readers may
+take differently.
+
+The trial wrote the read as a ``case`` of the three rows in a copy of the
+RTL (the ``default`` takes the row of no step, so the function is unchanged
+for every index) and ran the check on that copy against the release run's
+final netlist, once with the default draw and once with ``--seed 2``
+(``signoff run --only rtl``, 373 s and 381 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - draw
+     - registers reported different
+   * - frozen (release run)
+     - default
+     - 21 of 5,353: ``g_variant[0].residual_value[16:5]``, ``g_variant[1].residual_value[16:8]``
+   * - in-range read
+     - default
+     - 18 of 5,352, ``g_variant[0].residual_value[10]`` first
+   * - in-range read
+     - ``--seed 2``
+     - 8 of 5,352: ``g_variant[0].residual_value[16:15]``, ``carry_e67[7:5]`` and 3 more
+
+The copy also synthesized without the warnings (74,078 cells against
+73,987). The command still reports registers of the same cones, and their
+set again follows the draw, so the out-of-range read is not the cause.
+The frozen RTL was kept, since the change would have rebuilt the whole
+layout for no change of function. The read stays listed among the known
+weaknesses in the README.

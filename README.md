@@ -109,6 +109,11 @@ estimates.
   the configuration registers' `state == IDLE` term of `accept` (it acts
   only with `fab_clk` above about 600 MHz), and the input alignment's
   `line_filled` (redundant with the decided-valid gate).
+- The LMS unit reads its three rows of correction sums with a 2-bit step
+  index, which never reaches 3. Synthesis warns of the unread fourth leg
+  (six undriven wires) and ties it to 0. A copy of the RTL with the read
+  written in range did not change the command's RTL verdict
+  ([record](runs/rtl_check.rst)), and the frozen RTL was kept.
 - The register files' supply mesh lies on M5 and M6 inside the macros'
   keep-outs. The layer plan gives M8 and M9 to power and M1 to M7 to
   signals; this mesh is a local hookup of the macros' M4 bars to the M8
