@@ -167,7 +167,7 @@ Second review
 -------------
 
 A second reading of the plan against the requirements worked six more cases
-through it. Each row gives what we found when the case was run on the design
+through it. Each row gives what was found when the case was run on the design
 as it stood, and what was done.
 
 .. list-table::

@@ -21,7 +21,7 @@ Outline
 
 The outline is a 1.6:1 rectangle sized for 52% utilization of the final
 placed cells and macros. At floorplan time only the synthesized netlist is
-known, so we add what the later stages are expected to bring:
+known, so the plan adds what the later stages are expected to bring:
 
 .. list-table::
    :header-rows: 1

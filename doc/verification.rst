@@ -55,7 +55,7 @@ the LMS and configuration state. That is simulation, not a proof.
 Own checks
 ----------
 
-Three short simulations and one proof of our own cover what the sign-off
+Three short simulations and one own proof cover what the sign-off
 command and the testbench leave to the project. One shifts bits through every
 scan chain of the placed or routed netlist, one checks that no control output
 of the RTL is unknown after reset, and one times the skew FIFO flush rules
@@ -114,7 +114,7 @@ signal wire to M1 to M7.
 Scan shift
 ~~~~~~~~~~
 
-We load the placed database with the flow's own setup and walk each chain
+The check loads the placed database with the flow's own setup and walks each chain
 from ``scan_in[i]`` through the SI pins in shift order to ``scan_out[i]``. The
 walk passes the buffers and inverters that repair leaves on scan nets, and it
 gives each chain's length, its polarity and the clock of every flip-flop. It

@@ -66,7 +66,7 @@ again:
    eco: 0 routing violations left (eco_drc_3.rpt)
    eco: round 4: 0 spacing faults across gcell edges (), found in 43 s
 
-Two of the first round's pairs lie on the gcell line at 86 um that our
+Two of the first round's pairs lie on the gcell line at 86 um that the own
 check of the whole base database also shows. ``net12796`` met a new held
 neighbor in each round until the third. A round in the same session as the
 router stopped it with DRT-0053 at its second run, and a check in the same

@@ -43,7 +43,7 @@ them, so the base was not rebuilt.
   registers as differing between the RTL and the final netlist, with 379
   points undecided. The same check passes the synthesized netlist, its own
   equivalence check proves the final netlist equal to the synthesized one,
-  and another draw of its sampled points names six other registers. Our own
+  and another draw of its sampled points names six other registers. The own
   proof, `make check-register-cones`, stands in: it proves the next state of
   all 81 residual, sum and carry registers of the LMS unit equal to the RTL
   in each revision's netlist ([record](runs/rtl_check.rst)).
