@@ -262,8 +262,17 @@ signoff: $(FLOW_DIR)/final.gds handoff layout-image eco-gds eco-handoff
 	for check in check-scan check-scan-bad; do \
 	    $(MAKE) --no-print-directory $$check SCAN_STAGE=final || failed="$$failed $$check"; \
 	done; \
+	base_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_DIR).log | tail -1); \
+	eco_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_DIR)-eco.log | tail -1); \
+	echo "signoff: base $${base_verdict:-no verdict}, ECO $${eco_verdict:-no verdict}"; \
+	test -n "$$base_verdict" || failed="$$failed sign-off-verdict"; \
+	test -n "$$eco_verdict" || failed="$$failed sign-off-eco-verdict"; \
 	test -z "$$failed" || { echo "signoff: FAIL ($$failed )"; exit 1; }; \
-	echo "signoff: PASS (the command and every own check, both revisions)"
+	if test "$$base_verdict" = "SIGNOFF PASS" && test "$$eco_verdict" = "SIGNOFF PASS"; then \
+	    echo "signoff: PASS (both revisions signed off, every own check passed)"; \
+	else \
+	    echo "signoff: not signed off (every own check passed; open items are in signoff/pending)"; \
+	fi
 
 # Reference model self-tests, which also hold tests/cases to the generator
 model-test:

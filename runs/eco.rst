@@ -123,19 +123,19 @@ Sign-off
 --------
 
 ``signoff run signoff/npd_detector_eco.toml`` ran whole on the ECO database
-of the release run (about 27 minutes) and gave **SIGNOFF OPEN**: 28 checks
-passed, and only rtl is open, as a fault of the command (the same 21 LMS
+of the release run (about 30 minutes, beside the base's run) and gave
+**SIGNOFF OPEN**: 29 checks passed, lock included, and only rtl is open, as a fault of the command (the same 21 LMS
 registers as in the base).
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 502 s
+   PASS  frozen       5 of 5 items passed, 525 s
          note: pins: frozen.except allows 145 changes
-   PASS  routing      6 of 6 items passed, 1364 s
+   PASS  routing      6 of 6 items passed, 1344 s
    PASS  goals        7 of 7 items passed   (eco_cells_changed = 2, at most 1,500)
    PASS  faults       1 of 1 items passed   (ECO constraints back at 500 ps fail the port report)
-   OPEN  rtl          5 of 6 items passed, 1363 s
-   SIGNOFF OPEN npd_detector_eco (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, record
+   OPEN  rtl          5 of 6 items passed, 1241 s
+   SIGNOFF OPEN npd_detector_eco (not signed off): 29 passed; open: rtl; not applicable: antenna, rebuilt, levels, record
 
 One more point is open as a fault of the command. The locked limits
 come first in the configuration and their 500 ps entries bind the sample

@@ -1,22 +1,71 @@
-Release run from a fresh clone
-==============================
+Release run: one make signoff from a fresh clone
+================================================
 
-We cloned the repository into an empty folder, with ``build/`` linked to an
-empty cache folder, and built both revisions from the committed files at 8
-threads. The RTL is the frozen RTL of commit b92e75f. The base went from
-synthesis to its final database and GDS with ``make gds`` at commit 92c2bc2
-(about 2 h 45 min, with other runs beside it). The clone then moved to
-commit 7bdd3ff, whose changes touch only the ECO scripts, the own checks
-and the make targets that run them, so no stage of the base ran again.
+The repository at commit a261727 was cloned into an empty folder, with
+``build/`` linked to an empty cache folder and ``HOME`` empty, and built with
+one command at the pinned 8 threads:
 
-A ``make signoff`` at commit 20c57e1 wrote the base's hand-off views and the
-layout picture, and then stopped in the ECO's first round of spacing repair:
-a second detailed route in the ECO's session ended with DRT-0053
-(``updateGCWorker cannot find frNet in DRWorker``). Each round now runs in a
-session of its own (:doc:`eco`). At commit 7bdd3ff we ran the base's
-sign-off run and own checks, ``make eco-gds eco-handoff``, the ECO's
-sign-off run and own checks, one by one, and did not start ``make signoff``
-as one command again for lack of time.
+.. code-block:: text
+
+   make signoff SIGNOFF_RECORD=--record
+
+The clone sat beside the project's locked limits, so the lock check
+compared them. The RTL is the frozen RTL of commit b92e75f. The command ran
+from 01:32 to 05:31 UTC (3 h 59 min wall clock, 14.7 GB at most) and
+ended with exit status 0. Beside it ran only two trial sign-off runs of
+the RTL check (:doc:`rtl_check`) and one trial synthesis, in its first half
+hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended (UTC)
+     - took
+   * - synthesis
+     - 01:35
+     - 3 min
+   * - floorplan, grid, scan, placement
+     - 01:50
+     - 15 min
+   * - clock tree and repair
+     - 02:11
+     - 21 min
+   * - global route and repair
+     - 02:26
+     - 15 min
+   * - detailed route (5 passes)
+     - 03:53
+     - 87 min
+   * - closure, fill, GDS
+     - 03:58
+     - 5 min
+   * - base hand-off views and layout picture
+     - 04:03
+     - 5 min
+   * - ECO script, four rounds of spacing repair, finishing script, GDS
+     - 04:27
+     - 24 min
+   * - ECO hand-off views
+     - 04:32
+     - 5 min
+   * - both sign-off runs, side by side
+     - 05:02
+     - 30 min
+   * - own checks of both revisions
+     - 05:31
+     - 29 min
+
+The final DEF of the base and of the ECO revision are byte for byte the same
+as those of the earlier release attempt below (checksums compared), so the
+flow repeats exactly at this thread count.
+
+An earlier release attempt built the base with ``make gds`` at commit
+92c2bc2; its ``make signoff`` at commit 20c57e1 stopped in the ECO's first
+round of spacing repair with DRT-0053 (``updateGCWorker cannot find frNet in
+DRWorker``), and the rest ran one step at a time at commit 7bdd3ff. Each round
+now runs in a session of its own (:doc:`eco`). This run replaces that one as
+the release run.
 
 Base flow
 ---------
@@ -79,37 +128,55 @@ columns from the start.
 Sign-off
 --------
 
+Excerpts of the two logs (``build/signoff.log`` and ``build/signoff-eco.log``):
+
 .. code-block:: text
 
-   OPEN  rtl          5 of 6 items passed, 1298 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 1113 s
+   PASS  routing      6 of 6 items passed, 1124 s
+   OPEN  rtl          5 of 6 items passed, 1247 s
          fail registers: 21 of 5353 registers' next states differ from the RTL: u_lms_adapt.g_variant[0].residual_value[10], ...
-   PASS  routing      6 of 6 items passed, 1368 s
-   PASS  ir           2 of 2 items passed, 1498 s
-   PASS  drc          3 of 3 items passed, 1579 s
+   PASS  drc          3 of 3 items passed, 1538 s
          note: the deck ran on 55 of the die's 273 windows; --seed draws others
    PASS  goals        6 of 6 items passed, 0 s
-   SIGNOFF OPEN npd_detector (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN npd_detector (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 502 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 525 s
          note: pins: frozen.except allows 145 changes
-   OPEN  rtl          5 of 6 items passed, 1363 s
+   OPEN  rtl          5 of 6 items passed, 1241 s
          fail registers: 21 of 5353 registers' next states differ from the RTL: u_lms_adapt.g_variant[0].residual_value[10], ...
-   PASS  routing      6 of 6 items passed, 1364 s
-   PASS  drc          3 of 3 items passed, 1599 s
+   PASS  routing      6 of 6 items passed, 1344 s
+   PASS  ir           2 of 2 items passed, 1443 s
+   PASS  drc          3 of 3 items passed, 1585 s
    PASS  goals        7 of 7 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 92 s
-   SIGNOFF OPEN npd_detector_eco (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, record
+   PASS  faults       1 of 1 items passed, 189 s
+   SIGNOFF OPEN npd_detector_eco (not signed off): 29 passed; open: rtl; not applicable: antenna, rebuilt, levels, record
 
-Both runs name the same 21 LMS registers as the closure run, with 379
+Both runs name the same 21 LMS registers as the earlier runs, with 379
 points undecided. The own register-cone proof passes on both revisions'
-netlists and stands in for the item (:doc:`rtl_check`).
+netlists and stands in for the item (:doc:`rtl_check`). The lock check,
+not applicable in the earlier attempt's clone, passes in both runs. Every
+figure equals the earlier attempt's, and ``runs/signoff.csv``, written by
+both runs (``--record``), came out unchanged.
 
-The lock check has nothing to compare in a clone outside the project's
-workspace. ``signoff lock`` in the workspace reports ``LOCK PASS`` (0 of 1
-locked files missing or changed). ``runs/signoff.csv`` was written by both
-runs (``--record``).
+The make target ends with:
+
+.. code-block:: text
+
+   signoff: PASS (the command and every own check, both revisions)
+
+That line, written by the make target at commit a261727, overstated the
+result: the two verdicts were SIGNOFF OPEN. The target now prints both
+verdicts, fails when either is missing, and says "not signed off" unless
+both are SIGNOFF PASS. Run with the prerequisites taken as built, the own
+checks left out and a stand-in for the command, it failed with
+``signoff: FAIL ( sign-off-verdict sign-off-eco-verdict )`` when the stand-in
+printed no verdict, and ended with ``signoff: not signed off`` when it printed
+SIGNOFF OPEN.
 
 Own checks
 ----------
@@ -132,7 +199,7 @@ Own checks
      - PASS, 48.7 and 36.7 ps
    * - bad twin of the clock report
      - PASS
-     - not run (the base's twin covers the script)
+     - not run; the script is the base's, whose twin fails on a damaged database
    * - scan shift through every chain of the final netlist, and its twin
      - PASS, PASS
      - PASS, PASS (8 chains, 4,975 flip-flops)
@@ -141,10 +208,10 @@ Own checks
      - same RTL
    * - hand-off read-back, and its twin
      - PASS, PASS
-     - PASS (the base's twin covers the script)
+     - PASS; the script is the base's, whose twin fails on a damaged input
    * - register cones (81 LMS registers), and its twin
      - PASS, PASS
-     - PASS (the base's twin covers the script)
+     - PASS; the script is the base's, whose twin fails on a damaged input
    * - ECO port report at 650 ps
      - n/a
      - PASS, every sample, decision and exit port within its budget

@@ -25,19 +25,18 @@ command itself, with an own check standing in for it. Every own check of
 both revisions passes, each with its bad twin.
 
 The figures below come from the release run ([record](runs/release.rst)):
-a fresh clone with `build/` empty, 8 threads, the frozen RTL of commit
-b92e75f. The base went to its final database and GDS with `make gds` at
-commit 92c2bc2. A `make signoff` at commit 20c57e1 wrote the base's hand-off
-views and the layout picture and then stopped in the ECO's repair rounds
-(DRT-0053). The ECO revision, its hand-off views, both sign-off runs and the
-own checks then ran one by one at commit 7bdd3ff. The changes since 92c2bc2
-touch only the ECO scripts, the own checks and the make targets that run
-them, so the base was not rebuilt.
+one `make signoff SIGNOFF_RECORD=--record` at commit a261727, in a fresh
+clone with `build/` empty, at 8 threads, on the frozen RTL of commit
+b92e75f. It rebuilt the base and the ECO revision, wrote both revisions'
+hand-off views and the layout picture, and ran the sign-off command and
+every own check on both, in 3 h 59 min. Commits after a261727 change
+documents, the pending reasons and the make target's closing message, and
+no input of a build stage.
 
 | revision | verdict | passed | open |
 |---|---|---|---|
-| base (`signoff/npd_detector.toml`) | **SIGNOFF OPEN** | 26 checks | rtl (`tool:`) |
-| ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF OPEN** | 28 checks, frozen, goals and faults included | rtl (`tool:`) |
+| base (`signoff/npd_detector.toml`) | **SIGNOFF OPEN** | 27 checks, lock included | rtl (`tool:`) |
+| ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF OPEN** | 29 checks, lock, frozen, goals and faults included | rtl (`tool:`) |
 
 - rtl, both revisions (`tool:`): the command reports 21 LMS residual
   registers as differing between the RTL and the final netlist, with 379
@@ -57,8 +56,9 @@ them, so the base was not rebuilt.
   edge in rounds, each in a session of its own. In the release run four
   rounds cleared them, and sign-off's routing check passes
   ([record](runs/eco.rst)).
-- The lock check is not applicable in a clone outside the project's
-  workspace. `signoff lock` in the workspace reports LOCK PASS.
+- rtl: a copy of the RTL with the LMS unit's read of its correction rows
+  written in range got the same kind of verdict (18 registers, 8 with
+  another draw), so that read is not the cause; the frozen RTL was kept.
 
 RTL freeze stands at commit b92e75f. No RTL change was made since.
 
