@@ -90,10 +90,28 @@ $(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.spef &: $(FLOW_
 
 route: $(FLOW_DIR)/routed.odb
 
-# Closure on the routed database, as a change of its own, gives the final
-# database; with nothing to repair it is the routed one
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/routed.odb flow/closure.tcl $(STAGE_INPUTS)
+# Spacing faults across gcell edges over the whole die, repaired in rounds
+# of their own sessions on $(1)/routed_0.odb, which leave $(1)/routed.odb
+SPACING_SCRIPTS := flow/spacing_round.tcl flow/held_routing.tcl flow/gcell_edges.tcl
+SPACING_ROUNDS := 5
+
+define spacing_rounds
+	for round in $$(seq 1 $$(($(SPACING_ROUNDS) + 1))); do \
+	    ROUND_DIR=$(1) ROUND=$$round ROUNDS=$(SPACING_ROUNDS) ROUND_LABEL=$(2) \
+	        $(OPENROAD) -exit -no_init -log $(1)/round_$$round.log flow/spacing_round.tcl || exit 1; \
+	    test -e $(1)/routed.odb && break; \
+	done
+	grep -h '^$(2): round [0-9]*: [0-9]* spacing\|^$(2): .* are left' $(1)/round_*.log
+endef
+
+# Closure on the routed database, as a change of its own, then the spacing
+# rounds, give the final database
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/routed.odb flow/closure.tcl flow/closure_finish.tcl \
+    $(SPACING_SCRIPTS) $(STAGE_INPUTS)
+	rm -rf $(FLOW_DIR)/closure
 	$(OPENROAD) -exit -no_init -log $(FLOW_DIR)/closure.log flow/closure.tcl
+	$(call spacing_rounds,$(FLOW_DIR)/closure,closure)
+	$(OPENROAD) -exit -no_init -log $(FLOW_DIR)/closure_finish.log flow/closure_finish.tcl
 
 closure: $(FLOW_DIR)/final.odb
 
@@ -279,7 +297,7 @@ model-test:
 	$(PYTHON) -m pytest model/test_model.py -q
 
 test: model-test signoff-ci check-reset check-reset-bad check-unit check-unit-bad place signoff-early check-floorplan check-floorplan-bad
-	@echo "test: 10 passed, 0 failed"
+	@echo "test: every step passed: $^"
 
 include flow/checks.mk
 include flow/eco.mk

@@ -110,6 +110,17 @@ puts [format "eco: %d decoder_out pins on %s of the east edge from y %.3f to %.3
     [expr {[[[$block findBTerm [lindex $pin_names 0]] getBBox] yMin] / double($dbu)}] \
     [expr {[[[$block findBTerm [lindex $pin_names end]] getBBox] yMax] / double($dbu)}]]
 
+# Parasitics of the moved port nets
+# Their extracted wires still run to the north edge, so they are estimated
+# from the placement for the repair, while every other net keeps its
+# extracted parasitics.
+estimate_parasitics -placement
+spef_without $::env(FLOW_DIR)/final.spef $port_nets $eco_dir/held.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/held.spef
+}
+report_corner_slack "eco with the moved pins"
+
 # Repair under the ECO constraints
 # Only the sample, decision and decoder bus ports have new budgets or new
 # wires, so repair is held to the nets between those ports and their boundary
@@ -277,20 +288,9 @@ set near_route [guide_tiles [dict values $nets] $near_tile]
 set held [hold_wiring $block $over_change $tile $near_route $near_tile]
 route_held $held $reports/eco_drc.rpt
 
-set region_x [lmap key [dict keys $near_route] {lindex [split $key ,] 0}]
-set region_y [lmap key [dict keys $near_route] {lindex [split $key ,] 1}]
-set region [list [expr {([tcl::mathfunc::min {*}$region_x] - 2) * $near_tile}] \
-                 [expr {([tcl::mathfunc::min {*}$region_y] - 2) * $near_tile}] \
-                 [expr {([tcl::mathfunc::max {*}$region_x] + 3) * $near_tile}] \
-                 [expr {([tcl::mathfunc::max {*}$region_y] + 3) * $near_tile}]]
-puts "eco: region of the new routes [lmap value $region {expr {$value / double($dbu)}}] um"
-
 # Routed database for the rounds
 # Each round of repair runs in a session of its own: a second detailed route
 # in one session stopped with DRT-0053 or DRT-0218.
-set file [open $eco_dir/region.txt w]
-puts $file $region
-close $file
 set file [open $eco_dir/nets.txt w]
 puts $file [dict keys $nets]
 close $file

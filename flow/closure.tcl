@@ -1,6 +1,6 @@
 # Closure on the routed database, as a change of its own
 # Slew, capacitance, setup and hold are judged on the extracted parasitics of
-# the routed design. With no miss, the final database is the routed one.
+# the routed design. With no miss, the routed database goes on unchanged.
 # Otherwise they are repaired: cells that the repair leaves alone are locked
 # while the new and resized ones are legalized, so only their nets lose their
 # wires and are routed again.
@@ -75,13 +75,11 @@ foreach port [$block getBTerms] {
     }
 }
 puts "closure: misses on the routed database: $misses"
+set closure_dir $::env(FLOW_DIR)/closure
+file mkdir $closure_dir
 if {[lsort -unique [dict values $misses]] eq "0"} {
-    # The signal wires are the routed ones, so their parasitics stand.
-    puts "closure: nothing to repair, the final database is the routed one"
-    write_db $::env(FLOW_DIR)/final.odb
-    write_def $::env(FLOW_DIR)/final.def
-    file copy -force $::env(FLOW_DIR)/routed.spef $::env(FLOW_DIR)/final.spef
-    file mtime $::env(FLOW_DIR)/final.spef [clock seconds]
+    puts "closure: nothing to repair, the routed database goes to the spacing rounds"
+    write_db $closure_dir/routed_0.odb
     exit
 }
 remove_fillers
@@ -165,26 +163,12 @@ puts "closure: [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_closure.rpt
 global_connect
 detailed_route -output_drc $reports/closure_drc.rpt -verbose 1
-check_antennas -report_file $reports/antennas_final.txt
+check_antennas -report_file $reports/antennas_closure.txt
 
 # Fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Final database
-# Both are written before extraction, which drops the router's patches.
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-
-# Timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup_slow.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/final_hold_fast.txt
-report_corner_slack "final"
-report_design_area
+# Repaired database for the spacing rounds
+write_db $closure_dir/routed_0.odb

@@ -3,7 +3,7 @@
 ECO_DIR := build/eco
 ECO_FLOW_SDC := eco/npd_detector_eco_flow.sdc
 ECO_FUNC_SDC := eco/npd_detector_eco_func.sdc
-ECO_INPUTS := eco/eco.tcl eco/common.tcl eco/eco_round.tcl eco/gcell_edges.tcl eco/eco_finish.tcl $(wildcard eco/*.sdc) \
+ECO_INPUTS := eco/eco.tcl eco/common.tcl eco/eco_finish.tcl $(wildcard eco/*.sdc) $(SPACING_SCRIPTS) \
     flow/setup.tcl flow/config.mk
 
 .PHONY: eco eco-gds eco-handoff eco-clock-report eco-check-final eco-check-final-bad eco-port-report eco-check-scan eco-check-scan-bad \
@@ -11,15 +11,9 @@ ECO_INPUTS := eco/eco.tcl eco/common.tcl eco/eco_round.tcl eco/gcell_edges.tcl e
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.spef &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(ECO_INPUTS)
 	@mkdir -p $(ECO_DIR)
-	rm -f $(ECO_DIR)/routed*.odb
+	rm -f $(ECO_DIR)/routed*.odb $(ECO_DIR)/round_*.log
 	ECO_DIR=$(ECO_DIR) FLOW_SDC=$(ECO_FLOW_SDC) $(OPENROAD) -exit -no_init -log $(ECO_DIR)/eco.log eco/eco.tcl
-	for round in 1 2 3 4 5; do \
-	    ECO_DIR=$(ECO_DIR) ECO_ROUND=$$round FLOW_SDC=$(ECO_FLOW_SDC) \
-	        $(OPENROAD) -exit -no_init -log $(ECO_DIR)/round_$$round.log eco/eco_round.tcl || exit 1; \
-	    test -e $(ECO_DIR)/routed.odb && break; \
-	done; \
-	test -e $(ECO_DIR)/routed.odb || { echo "eco: spacing faults across gcell edges are left after five rounds"; \
-	    cp $(ECO_DIR)/routed_5.odb $(ECO_DIR)/routed.odb; }
+	$(call spacing_rounds,$(ECO_DIR),eco)
 	ECO_DIR=$(ECO_DIR) FLOW_SDC=$(ECO_FLOW_SDC) $(OPENROAD) -exit -no_init -log $(ECO_DIR)/finish.log eco/eco_finish.tcl
 
 eco: $(ECO_DIR)/final.odb
