@@ -302,3 +302,4 @@ test: model-test signoff-ci check-reset check-reset-bad check-unit check-unit-ba
 include flow/checks.mk
 include flow/eco.mk
 include flow/register_cones.mk
+include flow/scan_trial.mk

@@ -223,8 +223,9 @@ Register cones
 ~~~~~~~~~~~~~~
 
 Sign-off's RTL check reports 21 LMS residual registers as different in the
-final netlist, which its own equivalence check contradicts
-(:doc:`../runs/rtl_check`). ``check-register-cones`` stands in for it. For
+final netlist, which its own equivalence check contradicts. The verdict
+turns when the scan inputs of the LMS unit's flip-flops are stitched, which
+changes no function with ``scan_enable`` at 0 (:doc:`../runs/rtl_check`). ``check-register-cones`` stands in for it. For
 each chosen register it proves that the next state in the hand-off netlist is
 the same function as in the RTL. The default list is every bit of
 ``u_lms_adapt.g_variant[*].residual_value``, ``sum_e67`` and ``carry_e67``

@@ -153,9 +153,9 @@ proc route_held {held report} {
 # The router judges spacing inside the gcells that it works on, so an
 # end-of-line or corner fault that spans a gcell edge can pass unseen. In the
 # first ECO run, sign-off found four such faults around the new routes that
-# the router had reported clean. The router's own check on two coarser grids
-# finds them, and both nets of every pair that both grids show are routed
-# again.
+# the router had reported clean. The router's own check on coarser grids
+# finds them (flow/gcell_edges.tcl), and both nets of every pair that two of
+# its three grids show are routed again.
 # The check runs in a session of its own: run in the session that routes, it
 # left the router's whole design loaded, and the next detailed route worked
 # over the whole die for more than 20 minutes a pass.

@@ -179,3 +179,138 @@ set again follows the draw, so the out-of-range read is not the cause.
 The frozen RTL was kept, since the change would have rebuilt the whole
 layout for no change of function. The read stays listed among the known
 weaknesses in the README.
+
+
+Where the verdict turns
+-----------------------
+
+The registers that the command reports as different are points that its
+proof left undecided and that it then judged on its random runs. The
+question for this attempt was why the residual cones are decided on the
+synthesized netlist and not on the final one. Every run below is
+``signoff run --only rtl`` (``-j 2``, default draw, each with its own
+``--out``) on a database of a rebuild of commit 9abebdd at 8 threads, whose
+stages match the release run's.
+
+More effort did not help. With ``patience = 2`` the check on the
+global-placement database named the same 21 registers as with the default
+(335 s against 269 s), and on the final database the result is below.
+
+The check was then run on the database of each saved stage. It passes on
+the floorplan (the synthesized netlist) and on the scan stage, where every
+flip-flop has become its scan twin but the scan inputs are still open, and
+it fails from the global-placement stage on. That stage removes the
+synthesis buffers, buffers the ports, places the cells and stitches the
+chains. Each of those was applied alone to the scan-stage database, and the
+stitching was split further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - rtl
+     - registers reported different
+     - RTL registers with no partner
+     - points not proved
+   * - floorplan (synthesized)
+     - pass
+     - 0
+     - 0
+     - 46
+   * - scan stage (scan twins, scan inputs open)
+     - pass
+     - 0
+     - 0
+     - 35
+   * - scan stage, synthesis buffers removed
+     - pass
+     - 0
+     - 0
+     - 44
+   * - scan stage, ports buffered
+     - pass
+     - 0
+     - 0
+     - 35
+   * - scan stage, both, then global placement
+     - pass
+     - 0
+     - 0
+     - 44
+   * - the same with the scan-out buffers, scan inputs open
+     - pass
+     - 0
+     - 0
+     - 44
+   * - the same with every scan input stitched
+     - fail
+     - 21
+     - 1
+     - 393
+   * - global-placement stage of the flow
+     - fail
+     - 21
+     - 1
+     - 393
+   * - scan stage, scan inputs of the 4,413 flip-flops outside the LMS unit connected
+     - pass
+     - 0
+     - 0
+     - 33
+   * - scan stage, scan inputs of the 562 flip-flops of the LMS unit connected
+     - fail
+     - 23
+     - 33
+     - 398
+   * - scan stage, scan inputs of the 473 LMS flip-flops other than the correction rows connected
+     - fail
+     - 23
+     - 33
+     - 428
+   * - scan stage, scan inputs of the 89 correction-row flip-flops connected
+     - fail
+     - 12
+     - 0
+     - 397
+
+The verdict turns at the stitching of the scan chains, and only the scan
+inputs of the LMS unit's flip-flops move it. The check says that it compares
+with ``scan_enable`` held at 0, where a scan input can change no register,
+so none of these connections changes a function. On the smallest netlist
+found, the scan stage with the scan inputs of the 89 correction-row
+flip-flops connected to their chain neighbors, the command reports 12
+registers different:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 279 s
+         fail registers: 12 of 5353 registers' next states differ from the RTL: u_lms_adapt.g_variant[0].residual_value[10], ...
+   PASS  equiv        6 of 6 items passed, 61 s
+         note: compared only with scan_enable = 0
+
+Its own equivalence check proves that netlist equal to the synthesized one,
+which passes the RTL check. Every LMS register on these cones is clocked by
+the unit's clock gate, whose test enable is ``scan_enable``, and the points
+that fail are all in the residual, sum and carry registers, of which the own
+proof (``make check-register-cones``) proves every bit. No transform of the
+flow can be kept off to avoid this, since every chain must be stitched, so
+the row stays open as a fault of the command. ``make rtl-scan-trial``
+rebuilds the smallest netlist from the scan and global-placement databases
+and runs both checks on it (``TRIAL_FLOPS`` chooses the flip-flops).
+
+Two readings of the RTL
+-----------------------
+
+The check's folder holds three readings of the RTL. The Verilog reader stops
+on a SystemVerilog construct (``rtl/acs_radix4.sv:96: ERROR: syntax error``),
+so only the two ``read_slang`` readings exist.
+They were compared on ``u_lms_adapt`` alone (``read_slang --top lms_adapt -G
+NUM_TAPS=1`` through each reading's script, then Yosys ``equiv_make`` and
+``equiv_simple``). That comparison did not finish within 40 minutes: 135 of
+the 1,272 points it tried were proved and the rest were left unproved with
+one step of look-back, so it decides nothing either way. The stage runs above
+answer the question that mattered. The check read the same RTL for the
+passing scan-stage netlist and for the failing stitched one, and on the
+scan-stage netlist it proved every residual, sum and carry register, so the
+reading it uses agrees with the synthesized netlist on the residual sums.
+No RTL fault was found, and the RTL stays frozen.
