@@ -31,6 +31,7 @@ export FLOW_SDC := constraints/npd_detector_flow.sdc
 
 .PHONY: synth floorplan place cts test signoff-ci signoff-early check-floorplan check-floorplan-bad openroad-script
 .PHONY: model-test signoff check-final groute route closure gds handoff check-handoff-bad layout-image placement-image clock-report check-clock-bad
+.PHONY: check-gcell-edges-bad
 
 # Synthesis
 $(SYNTH_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib.gz
@@ -186,6 +187,23 @@ check-handoff-bad: $(HANDOFF_DIR)/base/readback.txt
 	grep -q '$(DESIGN)_slow.lib lacks 422 ports' $(HANDOFF_DIR)/bad/readback.log
 	@echo "handoff read-back: the damaged view fails as expected"
 
+# A copy of the final database with one real end-of-line fault must give a
+# pair that two grids of the spacing check show, with the new net in it.
+GCELL_EDGES_BAD_DIR := build/checks/gcell_edges_bad
+
+check-gcell-edges-bad: $(FLOW_DIR)/final.odb flow/gcell_edges.tcl tests/cases/gcell_edges_bad/damage.tcl
+	rm -rf $(GCELL_EDGES_BAD_DIR)
+	mkdir -p $(GCELL_EDGES_BAD_DIR)
+	DAMAGE_ODB=$(GCELL_EDGES_BAD_DIR)/damaged.odb DAMAGE_BOX=$(GCELL_EDGES_BAD_DIR)/box.txt \
+	    $(OPENROAD) -exit -no_init -log $(GCELL_EDGES_BAD_DIR)/damage.log tests/cases/gcell_edges_bad/damage.tcl > /dev/null
+	GCELL_EDGES_ODB=$(GCELL_EDGES_BAD_DIR)/damaged.odb GCELL_EDGES_BOX="$$(cat $(GCELL_EDGES_BAD_DIR)/box.txt)" \
+	    GCELL_EDGES_PREFIX=$(GCELL_EDGES_BAD_DIR)/gcell_edges \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(GCELL_EDGES_BAD_DIR)/gcell_edges.log flow/gcell_edges.tcl > /dev/null
+	grep -h '^gcell edges' $(GCELL_EDGES_BAD_DIR)/damage.log $(GCELL_EDGES_BAD_DIR)/gcell_edges.log
+	@grep -q damage_net $(GCELL_EDGES_BAD_DIR)/gcell_edges.faults || \
+	    { echo "check-gcell-edges-bad: FAIL (the damaged net's fault was not found)"; exit 1; }
+	@echo "check-gcell-edges-bad: PASS (the damaged database's fault is found)"
+
 # Picture of the placement, cells coloured by unit
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb scripts/placement_image.py scripts/unit_colours.py
 	$(OPENROAD) -python scripts/placement_image.py $< $@
@@ -267,7 +285,7 @@ SIGNOFF_DIR := build/signoff
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-final check-floorplan-bad clock-report check-clock-bad check-reset check-reset-bad check-handoff-bad \
-    check-register-cones check-register-cones-bad
+    check-register-cones check-register-cones-bad check-gcell-edges-bad
 
 signoff: $(FLOW_DIR)/final.gds handoff layout-image eco-gds eco-handoff
 	@failed=""; \
