@@ -194,7 +194,9 @@ stages match the release run's.
 
 More effort did not help. With ``patience = 2`` the check on the
 global-placement database named the same 21 registers as with the default
-(335 s against 269 s), and on the final database the result is below.
+(335 s against 269 s). On the final database of the same rebuild, which
+stands in for the release run's, ``patience = 2`` and ``patience = 4`` both
+named the same 21 registers (361 s and 367 s), so neither setting was kept.
 
 The check was then run on the database of each saved stage. It passes on
 the floorplan (the synthesized netlist) and on the scan stage, where every
@@ -296,7 +298,9 @@ proof (``make check-register-cones``) proves every bit. No transform of the
 flow can be kept off to avoid this, since every chain must be stitched, so
 the row stays open as a fault of the command. ``make rtl-scan-trial``
 rebuilds the smallest netlist from the scan and global-placement databases
-and runs both checks on it (``TRIAL_FLOPS`` chooses the flip-flops).
+and runs both checks on it (``TRIAL_FLOPS`` chooses the flip-flops). On the
+rebuild's databases it gave the same 12 registers (337 s) and equiv 6 of 6
+(65 s).
 
 Two readings of the RTL
 -----------------------
