@@ -257,3 +257,91 @@ as it stood, and what was done.
      - ``fifo_flush`` in the ``fifo`` run (overflow and underflow, each with
        a refused ``LMS_EN`` write, a flush and a restart), register checks in
        the ``fifo`` and ``ahb`` runs. Passes.
+
+Review of the fractional LMS step
+---------------------------------
+
+The LMS rule is to change after release, because adaptation raises the
+model's bit error rate (:doc:`../runs/lms_adaptation`). The change gives each
+field of a one-tap entry a fraction in the reserved bits 29:19 and steps the
+field with its fraction by one fraction LSB. Its plan (the study's rule and
+the specification's changed text) was reviewed by a reader who had only the
+requirements and that plan, working cases by hand. The whole review, with
+its worked cases, is ``eco/adapt/review.rst``. None of these findings is
+resolved yet, and the change is not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+     - test, and state
+   * - DR-L1
+     - Firmware that loads bits 31:19 clear, as the released specification
+       allowed, starts every field at the bottom of its cell (a mean of
+       (10, 0) reads 9 after one downward update), and a tag kept in the
+       reserved bits changes under updates.
+     - high
+     - Store each fraction as an offset from its midpoint, so that zeros
+       give the recommended start.
+     - Bench case with the fitted table loaded with bits 31:19 clear. Open.
+   * - DR-L2
+     - ``INFO`` still reports entry format version 1, so software cannot
+       tell the formats apart.
+     - medium
+     - Entry format version 2.
+     - Bench read of ``INFO``. Open.
+   * - DR-L3
+     - The updates in flight are specified for the mean and taps only. In
+       the case worked, a variance class of (20, 15) and a rounded residual
+       of 4 in two updates must end at (20, 15), where a stale class gives
+       (21, 1), and a mean of (127, 6) with two upward steps must saturate
+       at (127, 7), not wrap to (127, 0).
+     - medium
+     - Specify the variance class in flight and the saturation of the fine
+       value at each bound.
+     - Model and bench cases of back-to-back updates at the bounds. Open.
+   * - DR-L4
+     - On four long streams LMS on makes 116 bit errors against 86 with it
+       off, beyond the bit criterion, which the study then counted in
+       error events.
+     - medium
+     - Judge by the events that only one of the two runs makes, and find
+       the cause of seed 14's extra errors.
+     - Model run on the long streams. Open.
+   * - DR-L5
+     - The wider counter lies on the loop that closes back-to-back updates
+       of one entry, whose timing is unknown.
+     - medium
+     - Carry from the fraction alone and select the field plus or minus
+       one, then time the LMS unit.
+     - Synthesis and the ECO's timing. Open.
+   * - DR-L6
+     - The displaced-table case that justifies the change is not a bench
+       run, and no test reads back fractions after a host access meets an
+       update.
+     - medium
+     - Write the case to ``tests/cases`` and add a host race case.
+     - Bench runs. The first implementation adds the displaced-table run.
+       Open.
+   * - DR-L7
+     - Two and three taps keep the whole-LSB rule (89 errors against 0 at
+       two taps).
+     - low
+     - State it in the specification, or give partial fractions.
+     - Open.
+   * - DR-L8
+     - Wording: the host also writes the fractions, "upper bits" needs the
+       arithmetic shift, and the rule is written for every tap count.
+     - low
+     - Reword the changed sections.
+     - Open.
+   * - DR-L9
+     - The plan does not say how the signed-off revisions are redone.
+     - low
+     - A functional ECO of both released revisions, with its own sign-off
+       configurations.
+     - Open.
