@@ -371,7 +371,8 @@ Not checked
 First implementation
 --------------------
 
-``eco/adapt/adapt.patch`` applies the rule to a copy of the repository: the
+``eco/adapt/adapt.patch`` applies the rule to a copy of the repository at
+commit 9abebdd: the
 model, the regenerated ``tests/cases`` (50 files change and the
 displaced-table case ``offset`` is new), ``rtl/lms_adapt.sv``, a twelfth
 bench run for ``offset``, one check of the bench's race test (which walked
