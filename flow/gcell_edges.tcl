@@ -6,12 +6,13 @@ set die [$block getDieArea]
 set grid [$block getGCellGrid]
 set prefix $::env(GCELL_EDGES_PREFIX)
 
-# The check works in tiles of seven gcells and reports false corner and
-# end-of-line faults where a tile edge cuts a wire. Grids of 2 and 3 um from
-# the die origin share the tile edge at 86 um, where every pair that they
-# reported on the base lay, and a grid moved by 1 um showed none of them. The
-# three grids below are 2 um apart and moved by a third of a step each, so no
-# two share a tile edge, and a pair counts when two grids show it.
+# The check reports false corner and end-of-line faults where the edge of
+# one of its work regions cuts a wire, and those edges move with the grid.
+# Grids of 2 and 3 um from the die origin both reported pairs on the line at
+# 86 um, where every pair that they reported on the base but one lay, and a
+# grid moved by 1 um showed none of them. The three grids below are 2 um
+# apart and moved by a third of a step each, and a pair counts when two
+# grids show it.
 set step [expr {2 * $dbu}]
 set seen [dict create]
 foreach shift {0 1 2} {

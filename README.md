@@ -102,7 +102,13 @@ estimates.
 - The last pair of a burst is decided wrongly in 5 of 24 noiseless bursts,
   since the trellis is cut off at the gap.
 - LMS adaptation raises the model's bit error rate on the synthetic
-  workload from 0.05% to 0.60%.
+  workload from 0.05% to 0.60%, because each sign-sign step moves a field
+  by a whole LSB and the fields walk around the fit
+  ([study](runs/lms_adaptation.rst)). A rule with a fraction per field in
+  the entry's reserved bits brings it to 0 on the model and has a first
+  implementation as a patch (`eco/adapt`), but the review of its plan found
+  nine open points, the first that firmware loading the reserved bits clear
+  would start every field low, so it is not built.
 - Three mutants survive, and no port sequence within the specified clocks
   shows them ([verification](doc/verification.rst), Surviving mutants): the
   first master register file's read enable stuck high (idle reads only),
@@ -123,12 +129,17 @@ estimates.
   The ten worst paths are logic depth in the add-compare-select and the
   best-state search, each also losing 26 to 66 ps to the clock tree
   ([record](runs/closure.rst)).
-- The router's own passes can leave end-of-line and corner spacing faults
-  that span a gcell edge. The router's check on 2 and 3 um grids over the
-  whole base database of the release run found nine such pairs of nets,
-  eight of them on the gcell line at 86 um. Sign-off's routing check passes
-  the base, and they were left in place. The ECO script repairs such faults
-  around its new routes in rounds.
+- The router can leave end-of-line and corner spacing faults between a net
+  it routes and wires held fixed, which its own check does not see. Both
+  revisions end with a check over the whole die on three coarse gcell grids
+  and up to five rounds of repair. The pairs that the earlier check on 2
+  and 3 um grids reported in the release 1.0 base (nine, eight of them on
+  the line at 86 um, and six, all on that line, in a rebuild) were false
+  corners where its tiles cut wires: both grids had a tile edge there, and a
+  grid moved by 1 um showed none of them. The check
+  now counts a pair only when two of three grids with no shared tile edge
+  show it, and its bad twin shows it finding a real fault
+  ([record](runs/eco.rst)).
 
 ## Building and checking
 
