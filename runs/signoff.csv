@@ -22,17 +22,17 @@ npd_detector_eco,bench_latency_cycles,42
 npd_detector_eco,bench_stream_end_ns,25812.5
 npd_detector_eco,bench_stream_start_ns,10732.5
 npd_detector_eco,bench_throughput_mbps,1600
-npd_detector_eco,cell_area_um2,10375.3
+npd_detector_eco,cell_area_um2,10375.6
 npd_detector_eco,core_area_um2,24835.3
 npd_detector_eco,die_area_um2,25540.1
-npd_detector_eco,eco_cells_changed,2
+npd_detector_eco,eco_cells_changed,4
 npd_detector_eco,excepted_endpoints,312
 npd_detector_eco,exceptions,10
 npd_detector_eco,hold_slack_ns,0.0084
 npd_detector_eco,max_delays_ns,1.25
 npd_detector_eco,period_ns,1.25
-npd_detector_eco,power_mw,89.0008
-npd_detector_eco,setup_slack_ns,0.004316
+npd_detector_eco,power_mw,89.0027
+npd_detector_eco,setup_slack_ns,0.004317
 npd_detector_eco,synth_cells,73987
 npd_detector_eco,timed_endpoints,23230
-npd_detector_eco,wire_length_um,401170
+npd_detector_eco,wire_length_um,401168

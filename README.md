@@ -19,19 +19,23 @@ to the east, and the decoder bus crosses the east end from south to north.*
 
 ## Status
 
-Release 1.0. The design is **not signed off**: both revisions have items
+Release 1.1. The design is **not signed off**: both revisions have items
 open in [signoff/pending](signoff/pending), each a fault of the sign-off
 command itself, with an own check standing in for it. Every own check of
 both revisions passes, each with its bad twin.
 
 The figures below come from the release run ([record](runs/release.rst)):
-one `make signoff SIGNOFF_RECORD=--record` at commit a261727, in a fresh
-clone with `build/` empty, at 8 threads, on the frozen RTL of commit
-b92e75f. It rebuilt the base and the ECO revision, wrote both revisions'
-hand-off views and the layout picture, and ran the sign-off command and
-every own check on both, in 3 h 59 min. Commits after a261727 change
-documents, the pending reasons and the make target's closing message, and
-no input of a build stage.
+one `make signoff SIGNOFF_RECORD=--record` in a fresh clone with `build/`
+empty, at 8 threads, on the frozen RTL of commit b92e75f. It started at
+commit 2689f07 and was moved to commit 42b3270 before its closure stage,
+when the spacing check was corrected; no stage that had already run reads
+a file that differs between the two. It rebuilt the base and the ECO
+revision, wrote both revisions' hand-off views and the layout picture, and
+ran the sign-off command and every own check on both, in 5 h 26 min. Commits
+after 42b3270 add the spacing check's bad twin (`make
+check-gcell-edges-bad`, run by hand on the release run's database),
+reword a comment of `flow/gcell_edges.tcl`, and change documents and the
+pending reasons.
 
 | revision | verdict | passed | open |
 |---|---|---|---|
@@ -39,26 +43,29 @@ no input of a build stage.
 | ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF OPEN** | 29 checks, lock, frozen, goals and faults included | rtl (`tool:`) |
 
 - rtl, both revisions (`tool:`): the command reports 21 LMS residual
-  registers as differing between the RTL and the final netlist, with 379
-  points undecided. The same check passes the synthesized netlist, its own
+  registers as differing between the RTL and the final netlist. Its own
   equivalence check proves the final netlist equal to the synthesized one,
-  and another draw of its sampled points names six other registers. The own
-  proof, `make check-register-cones`, stands in: it proves the next state of
-  all 81 residual, sum and carry registers of the LMS unit equal to the RTL
-  in each revision's netlist ([record](runs/rtl_check.rst)).
+  which passes. The verdict turns when the scan chains are stitched: the
+  smallest netlist found, the scan-stage netlist with only the scan inputs
+  of 89 LMS flip-flops connected (`make rtl-scan-trial`), gets 12 registers
+  reported different, although a scan input changes nothing with
+  `scan_enable` at 0, where the check compares. More effort (`patience` 2
+  and 4) names the same registers. The own proof, `make
+  check-register-cones`, stands in: it proves the next state of all 81
+  residual, sum and carry registers of the LMS unit equal to the RTL in
+  each revision's netlist ([record](runs/rtl_check.rst)).
 - ECO port entries (`tool:`): the locked 500 ps entries bind the sample and
   decision ports ahead of the ECO's 650 ps ones. `make eco-port-report`
   holds those ports to 650 ps instead, and the ECO configuration's fault
   shows it failing on 500 ps constraints.
-- ECO routing is closed. The first ECO run left spacing faults where its
-  new wires met wires held fixed for the router. The ECO script now frees
-  the nets near its new routes, and then repairs faults that span a gcell
-  edge in rounds, each in a session of its own. In the release run four
-  rounds cleared them, and sign-off's routing check passes
+- Spacing faults across gcell edges: the base and the ECO revision both end
+  with the whole-die check and its repair rounds. The check finds none on
+  the base and, in the ECO, one real pair and then five more around the
+  rerouted net, all repaired by the fourth round
   ([record](runs/eco.rst)).
-- rtl: a copy of the RTL with the LMS unit's read of its correction rows
-  written in range got the same kind of verdict (18 registers, 8 with
-  another draw), so that read is not the cause; the frozen RTL was kept.
+- The ECO's repair now estimates the moved exit wires from the placement,
+  where release 1.0 judged them with no wires, and buffers two of them
+  (4 cells, against 2 in release 1.0).
 
 RTL freeze stands at commit b92e75f. No RTL change was made since.
 
@@ -86,12 +93,12 @@ estimates.
 | power | none | 89.0 mW on the workload | sign-off `power` |
 | port budgets | 500, 550, 600 ps and 2.0 ns | met | sign-off `sdc`, `slack` |
 | DRC, LVS | no class beyond a stock block's | none in 55 of 273 windows; LVS passes | sign-off `drc`, `lvs` |
-| RTL to final netlist | proved | 21 of 5,353 registers reported different (open, tool); the own proof of those registers passes | sign-off `rtl`, `make check-register-cones` |
+| RTL to final netlist | proved | 21 of 5,353 registers reported different (open, tool), turning at scan stitching; the own proof of those registers passes | sign-off `rtl`, `make check-register-cones`, `make rtl-scan-trial` |
 | cell count | plan 49,000 | 73,987 synthesized with `NUM_TAPS` = 1, the nearest; 78,211 placed | sign-off `size`, `placement` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off `coverage` |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written and read back, both revisions | `make handoff`, `make eco-handoff` |
-| ECO (650 ps, decoder exit east) | both revisions pass | ECO: SIGNOFF OPEN, only rtl open (tool); 2 cells added, no clock cell changed, skew unchanged (48.7 ps at SS); exit +345.8 ps, samples +319.9 ps, decisions +366.3 ps at SS | [ECO record](runs/eco.rst) |
+| ECO (650 ps, decoder exit east) | both revisions pass | ECO: SIGNOFF OPEN, only rtl open (tool); 4 cells added, no clock cell changed, skew unchanged (48.7 ps at SS); exit +343.6 ps, samples +319.9 ps, decisions +366.3 ps at SS | [ECO record](runs/eco.rst) |
 
 ## Known weaknesses
 
@@ -132,14 +139,14 @@ estimates.
 - The router can leave end-of-line and corner spacing faults between a net
   it routes and wires held fixed, which its own check does not see. Both
   revisions end with a check over the whole die on three coarse gcell grids
-  and up to five rounds of repair. The pairs that the earlier check on 2
-  and 3 um grids reported in the release 1.0 base (nine, eight of them on
-  the line at 86 um, and six, all on that line, in a rebuild) were false
-  corners where its tiles cut wires: both grids had a tile edge there, and a
-  grid moved by 1 um showed none of them. The check
-  now counts a pair only when two of three grids with no shared tile edge
-  show it, and its bad twin shows it finding a real fault
-  ([record](runs/eco.rst)).
+  and up to five rounds of repair. The nine pairs, eight of them on the
+  line at 86 um, that the earlier check on 2 and 3 um grids reported in the
+  release 1.0 base, and again on the release 1.1 base before its rounds,
+  were false corners where the edges of the check's work regions cut wires.
+  Those edges move with the grid, and a grid moved by 1 um showed none of
+  them. The check now counts a pair only when two of three grids, each moved
+  by a third of a step, show it, and its bad twin shows it finding a real
+  fault ([record](runs/eco.rst)).
 
 ## Building and checking
 
@@ -152,11 +159,13 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: the model's self-tests, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the FIFO flush unit bench, the flow through placement, the early sign-off run on the placed database and the floorplan check, each bad-input twin included |
-| `make synth`, `place`, `cts`, `groute`, `route`, `closure`, `gds` | the flow's stages, each saving its database under `build/flow/`; `closure` writes the final database |
-| `make signoff` | rebuilds both revisions to GDS, writes their hand-off views and the layout picture, runs `signoff run` whole on `signoff/npd_detector.toml` and `signoff/npd_detector_eco.toml` and then every own check of both (routed floorplan and layer check with the utilization after the clock tree, clock report, scan shift on the routed netlist, reset, hand-off read-back, the register-cone proof, each with its bad twin); takes hours |
+| `make synth`, `place`, `cts`, `groute`, `route`, `closure`, `gds` | the flow's stages, each saving its database under `build/flow/`; `closure` repairs the routed database if it must, runs the whole-die spacing check with up to five rounds of repair, and writes the final database |
+| `make signoff` | rebuilds both revisions to GDS, writes their hand-off views and the layout picture, runs `signoff run` whole on `signoff/npd_detector.toml` and `signoff/npd_detector_eco.toml` and then every own check of both (routed floorplan and layer check with the utilization after the clock tree, clock report, scan shift on the routed netlist, reset, hand-off read-back, the register-cone proof, each with its bad twin, and the spacing check's bad twin); takes hours |
 | `make handoff`, `eco-handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and SDC for each mode in `build/handoff/base` and `build/handoff/eco`, each read back by OpenROAD or OpenSTA |
-| `make eco`, `eco-gds` | the ECO revision on the base's final database, in `build/eco/` (the ECO script, up to five rounds of spacing repair, each in a session of its own, and the finishing script), and its own checks `eco-check-final`, `eco-clock-report`, `eco-port-report`, `eco-check-scan`, `eco-check-register-cones` |
+| `make eco`, `eco-gds` | the ECO revision on the base's final database, in `build/eco/` (the ECO script, the whole-die spacing check with up to five rounds of repair, each in a session of its own, and the finishing script), and its own checks `eco-check-final`, `eco-clock-report`, `eco-port-report`, `eco-check-scan`, `eco-check-register-cones` |
 | `make check-register-cones` | the own proof that stands in for sign-off's RTL check on the LMS registers, on the base's hand-off netlist |
+| `make check-gcell-edges-bad` | the spacing check on a copy of the final database with one real end-of-line fault added, which it must find |
+| `make rtl-scan-trial` | sign-off's RTL and equivalence checks on the scan-stage netlist with the scan inputs of `TRIAL_FLOPS` connected, which reproduces the RTL check's fault on the smallest netlist found |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 `build/` is scratch space and is never committed. Stages rerun when their
