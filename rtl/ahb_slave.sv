@@ -219,10 +219,10 @@ module ahb_slave (
     // Response
     always_ff @(posedge clk) begin
         if (rst) begin
-            ahb_hreadyout <= 1'b0;
+            ahb_hreadyout <= 1'b1;
             ahb_hresp <= 1'b0;
         end else begin
-            ahb_hreadyout <= (state_next == IDLE && settle[0])
+            ahb_hreadyout <= state_next == IDLE
                            || state_next == LOCAL
                            || state_next == ERROR_LAST
                            || state_next == DONE;

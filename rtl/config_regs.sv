@@ -21,6 +21,7 @@ module config_regs #(
     output logic [1:0]  set_sel,
     output logic [5:0]  cand_weight,
     output logic        fifo_flush,
+    output logic        align_lost,
     input  logic        fifo_overflow,
     input  logic        fifo_underflow,
     input  logic [4:0]  fifo_level,
@@ -188,7 +189,6 @@ module config_regs #(
     // keeps ALIGN_LOST set against a flush.
     logic overflow_flag;
     logic underflow_flag;
-    logic align_lost;
     logic fifo_error;
 
     assign fifo_error = fifo_overflow | fifo_underflow;

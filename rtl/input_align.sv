@@ -2,7 +2,9 @@
 // with no logic ahead of the flops, neighbor words wait in a 16-word skew FIFO,
 // and each valid pair takes the oldest waiting word to form its two neighbor
 // contexts. Every cycle's record also enters a delay line on the 32x46 macro,
-// which hands it to the LMS unit exactly 64 cycles later.
+// which hands it to the LMS unit exactly 64 cycles later, and a mark of
+// whether the FIFO's alignment was lost in that cycle follows it in a
+// register line of the same length.
 module input_align (
     input  logic        clk,
     input  logic        rst,
@@ -13,6 +15,7 @@ module input_align (
     input  logic [3:0]  neighbor_bits,
     input  logic [1:0]  set_sel,
     input  logic        fifo_flush,
+    input  logic        align_lost,
     output logic        pair_valid_e1,
     output logic [15:0] samples_e1,
     output logic [3:0]  ctx0_e1,
@@ -24,7 +27,8 @@ module input_align (
     output logic        dly_valid,
     output logic [15:0] dly_samples,
     output logic [3:0]  dly_neighbor,
-    output logic [1:0]  dly_set
+    output logic [1:0]  dly_set,
+    output logic        dly_misaligned
 );
 
     // Port registers, edge 1
@@ -185,6 +189,23 @@ module input_align (
             dly_valid <= line_filled & (write_phase ? line_word[22] : newer_record[22]);
         end
     end
+
+    // Alignment mark, edge 2 to edge 65
+    // A cycle is marked from the edge of an underflow or overflow through the
+    // edge of the flush that ends it, so the pair that reads the FIFO on the
+    // flush edge is marked too. The macro's word has no spare bit, so the mark
+    // takes its own line of 64 registers. Like the record, it means nothing
+    // for the first 64 cycles after a reset, while dly_valid is masked.
+    logic        misaligned;
+    logic [63:0] mark_line;
+
+    assign misaligned = align_lost | fifo_overflow | fifo_underflow;
+
+    always_ff @(posedge clk) begin
+        mark_line <= {mark_line[62:0], misaligned};
+    end
+
+    assign dly_misaligned = mark_line[63];
 
     assign dly_set = delayed_record[21:20];
     assign dly_neighbor = delayed_record[19:16];

@@ -19,6 +19,7 @@ module lms_adapt #(
     input  logic [15:0] dly_samples,
     input  logic [3:0]  dly_neighbor,
     input  logic [1:0]  dly_set,
+    input  logic        dly_misaligned,
     input  logic        decision_valid_q,
     input  logic [1:0]  decision_bits_q,
     input  logic        host_req,
@@ -163,25 +164,29 @@ module lms_adapt #(
     assign decided_bits = decided_bits_line[DECISION_DELAY-1];
 
     // Input window
-    // An update needs four valid cycles in a row at the input, so the history
-    // registers simply shift every cycle and never have to skip a gap.
+    // An update needs four cycles in a row at the input that each hold a
+    // valid pair read while the FIFO was aligned, so the history registers
+    // simply shift every cycle and never have to skip a gap. A marked pair
+    // still takes its slot, so the slots of later pairs don't change.
     logic        pair_valid;
+    logic        pair_aligned;
     logic        window_full;
-    logic [2:0]  valid_history;
+    logic [2:0]  aligned_history;
     logic        slot;
     logic [15:0] sample_history [2];
     logic [1:0]  decided_history [3];
     logic [3:2]  neighbor_history;
 
     assign pair_valid = dly_valid & decided_valid;
-    assign window_full = pair_valid & (&valid_history);
+    assign pair_aligned = pair_valid & ~dly_misaligned;
+    assign window_full = pair_aligned & (&aligned_history);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            valid_history <= '0;
+            aligned_history <= '0;
             slot <= 1'b0;
         end else begin
-            valid_history <= {valid_history[1:0], pair_valid};
+            aligned_history <= {aligned_history[1:0], pair_aligned};
             slot <= slot ^ pair_valid;
         end
     end

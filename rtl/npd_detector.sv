@@ -57,6 +57,7 @@ module npd_detector #(
     logic [1:0]  set_sel;
     logic [5:0]  cand_weight;
     logic        fifo_flush;
+    logic        align_lost;
     logic        fifo_overflow;
     logic        fifo_underflow;
     logic [4:0]  fifo_level;
@@ -115,6 +116,7 @@ module npd_detector #(
         .set_sel       (set_sel),
         .cand_weight   (cand_weight),
         .fifo_flush    (fifo_flush),
+        .align_lost    (align_lost),
         .fifo_overflow (fifo_overflow),
         .fifo_underflow(fifo_underflow),
         .fifo_level    (fifo_level),
@@ -136,6 +138,7 @@ module npd_detector #(
     logic [15:0] dly_samples;
     logic [3:0]  dly_neighbor;
     logic [1:0]  dly_set;
+    logic        dly_misaligned;
 
     input_align u_input_align (
         .clk           (det_clk),
@@ -147,6 +150,7 @@ module npd_detector #(
         .neighbor_bits (neighbor_bits),
         .set_sel       (set_sel),
         .fifo_flush    (fifo_flush),
+        .align_lost    (align_lost),
         .pair_valid_e1 (pair_valid_e1),
         .samples_e1    (samples_e1),
         .ctx0_e1       (ctx0_e1),
@@ -158,7 +162,8 @@ module npd_detector #(
         .dly_valid     (dly_valid),
         .dly_samples   (dly_samples),
         .dly_neighbor  (dly_neighbor),
-        .dly_set       (dly_set)
+        .dly_set       (dly_set),
+        .dly_misaligned(dly_misaligned)
     );
 
     // Table read
@@ -265,6 +270,7 @@ module npd_detector #(
         .dly_samples     (dly_samples),
         .dly_neighbor    (dly_neighbor),
         .dly_set         (dly_set),
+        .dly_misaligned  (dly_misaligned),
         .decision_valid_q(decision_valid),
         .decision_bits_q (decision_bits),
         .host_req        (host_req),
