@@ -130,8 +130,9 @@ layout-image: $(FLOW_DIR)/layout.png
 
 # Hand-off views
 # One folder for each revision. ASAP7 has one set of extraction rules, so both
-# corners get the same SPEF. Each Liberty corner is written in a session of
-# its own, and every view is then read back by the tool that consumes it.
+# corners get the same SPEF. Each mode and corner gets a Liberty view written
+# in a session of its own, and every view is then read back by the tool that
+# consumes it.
 HANDOFF_DIR := build/handoff
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/handoff_readback.tcl
 
@@ -163,10 +164,15 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN)_shift.sdc: $(2)/final.odb $(4) $(HANDOFF_SCRIPTS)
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.lib: $(2)/final.odb $(2)/final.spef $(3) $(HANDOFF_SCRIPTS)
 	@mkdir -p $$(@D)
-	CORNER=$$* HANDOFF_DIR=$(HANDOFF_DIR)/$(1) DATABASE_DIR=$(2) MODEL_SDC=$(3) \
+	CORNER=$$* MODE=func HANDOFF_DIR=$(HANDOFF_DIR)/$(1) DATABASE_DIR=$(2) MODEL_SDC=$(3) \
 	    $(OPENROAD) -exit -no_init -log $(HANDOFF_DIR)/$(1)/timing_model_$$*.log flow/timing_model.tcl
 
-$(HANDOFF_DIR)/$(1)/readback.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+$(HANDOFF_DIR)/$(1)/$(DESIGN)_shift_%.lib: $(2)/final.odb $(2)/final.spef $(4) $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	CORNER=$$* MODE=shift HANDOFF_DIR=$(HANDOFF_DIR)/$(1) DATABASE_DIR=$(2) MODEL_SDC=$(4) \
+	    $(OPENROAD) -exit -no_init -log $(HANDOFF_DIR)/$(1)/timing_model_shift_$$*.log flow/timing_model.tcl
+
+$(HANDOFF_DIR)/$(1)/readback.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib _slow.spef _fast.spef)
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(OPENROAD) -exit -no_init -log $$@.log flow/handoff_readback.tcl > /dev/null; \
 	    status=$$$$?; grep '^readback' $$@.log; test $$$$status -eq 0 && grep -q '^readback: PASS' $$@.log
 	grep '^readback' $$@.log > $$@

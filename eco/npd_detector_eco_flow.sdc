@@ -10,6 +10,8 @@ source eco/npd_detector_eco_func.sdc
 unset_case_analysis [get_ports scan_enable]
 set_input_delay {*}$det_outside -max 250 [get_ports scan_enable]
 set_input_delay {*}$det_outside -min 0 [get_ports scan_enable]
+set_input_delay {*}$fab_outside -max 250 -add_delay [get_ports scan_enable]
+set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_enable]
 
 # scan_enable changes only between shift and capture, several shift cycles
 # apart, so its own fan-out tree is sized for slew and left out of setup.

@@ -9,10 +9,6 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Mode
-# Shift holds scan_enable high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_enable]
-
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -46,6 +42,16 @@ set_input_delay {*}$fab_outside -max 2000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[7]}]
+
+# Scan enable
+# scan_enable reaches the flops and clock gates of both clocks, so it is timed
+# against each. Its paths into the other clock's flops fall under the
+# crossings' bound of 1250 ps below, which is why its budget is 500 ps where
+# scan_in has 2000.
+set_input_delay {*}$det_outside -max 500 [get_ports scan_enable]
+set_input_delay {*}$det_outside -min 0 [get_ports scan_enable]
+set_input_delay {*}$fab_outside -max 500 -add_delay [get_ports scan_enable]
+set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_enable]
 
 # det_clk interfaces
 # The functional budgets stay in place so that every port is timed in shift

@@ -6,7 +6,7 @@ ECO_FUNC_SDC := eco/npd_detector_eco_func.sdc
 ECO_INPUTS := eco/eco.tcl eco/common.tcl eco/eco_finish.tcl $(wildcard eco/*.sdc) $(SPACING_SCRIPTS) \
     flow/setup.tcl flow/config.mk
 
-.PHONY: eco eco-gds eco-handoff eco-clock-report eco-check-final eco-check-final-bad eco-port-report eco-check-scan eco-check-scan-bad \
+.PHONY: eco eco-gds eco-handoff eco-clock-report eco-check-final eco-check-final-bad eco-check-scan eco-check-scan-bad \
     eco-check-register-cones
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.spef &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(ECO_INPUTS)
@@ -33,15 +33,6 @@ $(ECO_DIR)/reports/clock_eco.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef scr
 	mv $@.partial $@
 
 eco-clock-report: $(ECO_DIR)/reports/clock_eco.txt
-
-# Sample, decision and decoder bus ports against the ECO budgets, at SS and FF
-$(ECO_DIR)/reports/port_report.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef eco/port_report.tcl $(ECO_FUNC_SDC)
-	@mkdir -p $(@D)
-	PORT_REPORT_ODB=$< PORT_REPORT_SPEF=$(ECO_DIR)/final.spef PORT_REPORT=$@.partial FLOW_SDC=$(ECO_FUNC_SDC) \
-	    $(OPENROAD) -exit -no_init -log $(ECO_DIR)/port_report.log eco/port_report.tcl
-	mv $@.partial $@
-
-eco-port-report: $(ECO_DIR)/reports/port_report.txt
 
 # Floorplan, pin and scan targets of the ECO database, fill left out of the utilization
 $(ECO_DIR)/final_check.txt: $(ECO_DIR)/final.odb $(FLOW_DIR)/cts.odb scripts/check_floorplan.py
@@ -79,7 +70,7 @@ eco-check-register-cones:
 	    REGISTER_CONES_DIR=$(CHECKS_DIR)/register_cones_eco
 
 # Own checks of the ECO revision, run by make signoff
-ECO_CHECKS := eco-check-final eco-check-final-bad eco-clock-report eco-port-report eco-check-scan eco-check-scan-bad \
+ECO_CHECKS := eco-check-final eco-check-final-bad eco-clock-report eco-check-scan eco-check-scan-bad \
     eco-check-register-cones
 
 # Hand-off views of the ECO revision

@@ -34,20 +34,41 @@ foreach mode {func shift} {
 }
 
 # Timing views
-# Each corner's view is read as a library of its own and must hold the block
-# with every port of the netlist.
-foreach corner {slow fast} {
-    read_liberty $handoff/${design}_$corner.lib
+# Each view is read as a library of its own and must hold the block with every
+# port of the netlist. The shift views must also hold the setup and hold arcs
+# of the scan ports, which the functional views leave out.
+foreach view {slow fast shift_slow shift_fast} {
+    read_liberty $handoff/${design}_$view.lib
     set missing {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
-        if {![llength [get_lib_pins -quiet ${design}_$corner/$design/$name]]} {
+        if {![llength [get_lib_pins -quiet ${design}_$view/$design/$name]]} {
             lappend missing $name
         }
     }
     if {[llength $missing]} {
-        error "readback: ${design}_$corner.lib lacks [llength $missing] ports, for example [lindex $missing 0]"
+        error "readback: ${design}_$view.lib lacks [llength $missing] ports, for example [lindex $missing 0]"
     }
-    puts "readback: Liberty $corner, every one of [llength [get_ports *]] ports"
+    puts "readback: Liberty $view, every one of [llength [get_ports *]] ports"
 }
+
+set source [open $handoff/${design}_shift_slow.lib]
+set text [read $source]
+close $source
+foreach pin {scan_enable scan_in[0] scan_in[7]} {
+    if {![regexp -indices "pin ?\\(\"[string map {[ \\[ ] \\]} $pin]\"\\)" $text found]} {
+        error "readback: ${design}_shift_slow.lib has no pin group for $pin"
+    }
+    set group [string range $text [lindex $found 1] end]
+    if {[regexp -indices {(pin|bus) ?\(} $group next]} {
+        set group [string range $group 0 [lindex $next 0]]
+    }
+    foreach type {setup_rising hold_rising} {
+        if {[string first $type $group] < 0} {
+            error "readback: ${design}_shift_slow.lib has no $type arc on $pin"
+        }
+    }
+    puts "readback: Liberty shift_slow, setup and hold arcs on $pin"
+}
+
 puts "readback: PASS"

@@ -1,5 +1,5 @@
-# Liberty view of the routed block at one corner
-# Each corner gets a session of its own. With both loaded, the fast view
+# Liberty view of the routed block in one mode at one corner
+# Each view gets a session of its own. With both corners loaded, the fast view
 # takes the slow clock-to-output and hides hold misses at the top.
 set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
@@ -10,12 +10,13 @@ foreach lib [concat $libraries $::env(MACRO_LIBS)] {
 read_db $::env(DATABASE_DIR)/final.odb
 read_spef $::env(DATABASE_DIR)/final.spef
 
-# The functional constraints without set_driving_cell, which the model would
+# The mode's constraints without set_driving_cell, which the model would
 # otherwise count into every arc from the clock port.
 set handoff $::env(HANDOFF_DIR)
 set design $::env(DESIGN)
+set view [dict get {func {} shift shift_} $::env(MODE)]$corner
 set source [open $::env(MODEL_SDC)]
-set copy [open $handoff/${design}_model.sdc w]
+set copy [open $handoff/${design}_model_$view.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $copy $line
@@ -24,7 +25,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 set ::clock_tree_built 1
-read_sdc $handoff/${design}_model.sdc
+read_sdc $handoff/${design}_model_$view.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib

@@ -1,4 +1,4 @@
-include = "signoff/npd_detector.limits.toml"
+include = "signoff/npd_detector_eco.limits.toml"
 design = "design.json"
 
 [files]
@@ -13,24 +13,6 @@ sdc = ["eco/npd_detector_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["eco/npd_detector_eco_shift.sdc"]
-
-# Budgets of this revision
-# Sign-off binds the first entry that matches a port, and for samples and
-# decisions that is the locked 500 ps entry, so these two never judge the
-# SDC. make eco-port-report holds those ports to 650 ps instead.
-[[timing.port]]
-name = "sample_*"
-modes = ["func"]
-input_ns = [0.0, 0.65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2.0
-
-[[timing.port]]
-name = "decision_*"
-modes = ["func"]
-output_ns = [0.0, 0.65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2.0
 
 # Ports that the locked budgets leave out: resets, clocks and scan in
 # functional mode, and every port in shift mode
@@ -187,10 +169,9 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 1500
 
-# The ECO constraints put back to the base's 500 ps must fail the port report.
+# The ECO constraints put back to the base's 500 ps must fail the port budgets.
 [[fault]]
 name = "eco_budgets_500"
 build = "sed -i 's/-max 650/-max 500/' eco/npd_detector_eco_func.sdc eco/npd_detector_eco_shift.sdc"
-command = "make -o build/eco/final.odb -o build/eco/final.spef eco-port-report"
-says = "port report: FAIL"
-needs = ["build/eco/final.odb", "build/eco/final.spef"]
+fails = "sdc"
+needs = ["build/eco/final.odb"]
