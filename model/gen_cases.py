@@ -8,8 +8,8 @@ from pathlib import Path
 
 import numpy as np
 
-from npd_model import (LMS_INPUT_DELAY, SURVIVOR_DEPTH, TABLE_ENTRIES, Cycle, Detector, Entry,
-                       clamp, decisions_of, pack_entry)
+from npd_model import (FIFO_DEPTH, LMS_INPUT_DELAY, SURVIVOR_DEPTH, TABLE_ENTRIES, Cycle, Detector,
+                       Entry, clamp, decisions_of, pack_entry, table_index)
 
 ROOT = Path(__file__).resolve().parent.parent
 TARGET = (1, 2, 0, -2, -1)
@@ -40,9 +40,22 @@ LONG_GAP_BURSTS = 24
 COLLISION_PAIRS = 1500
 FLUSH_PAIRS = 600
 FLUSH_IDLE = 200
+RECOVERY_ERRORS = ("underflow", "underflow", "overflow", "burst", "underflow", "underflow",
+                   "overflow", "underflow", "burst")
+RECOVERY_LEAD = {"underflow": 1, "burst": 1, "overflow": FIFO_DEPTH}
+RECOVERY_PAIRS = (150, 250)
+RECOVERY_STOP = 28
+RECOVERY_RESTART = {"underflow": 40, "burst": 30, "overflow": 40}
+RECOVERY_FINAL_PAIRS = 200
+BURST_PAUSE = 64
+BURST_PAIRS = 5
+ALIGNED_WORD = 0b1010
+COUNTER_CONTEXTS = (0, 1, 2, 3) + tuple(range(8, 16))
+COUNTER_MEAN = -128
+COUNTER_VARIANCE = 31
 CASES = ("workload", "gaps_a", "gaps_b", "gaps_lms", "merge", "fifo_underflow",
          "fifo_overflow", "det_reset", "lms_forward", "random_table", "ties", "noisy_lms",
-         "det_reset_short", "gap_order", "long_gap", "collision", "fifo_flush")
+         "det_reset_short", "gap_order", "long_gap", "collision", "fifo_flush", "align_recovery")
 
 
 @dataclass
@@ -637,6 +650,102 @@ def fifo_flush_case(table, cand_weight):
     return Case("fifo_flush", cycles, table, cand_weight, WORKLOAD_SET, True)
 
 
+def counter_table(table, num_taps, rng):
+    """The contexts of the workload set that aligned pairs never read get no taps and a mean of
+    -128, so every update of such an entry adds exactly one to its mean."""
+    counted = list(table)
+    reserved_bits = 32 - (6 * num_taps + 13)
+    for neighbor_context in COUNTER_CONTEXTS:
+        for condition in range(8):
+            reserved = int(rng.integers(0, 1 << reserved_bits)) if reserved_bits else 0
+            entry = Entry([0] * num_taps, COUNTER_MEAN, COUNTER_VARIANCE, reserved)
+            counted[table_index(WORKLOAD_SET, neighbor_context, condition)] = pack_entry(entry,
+                                                                                        num_taps)
+    return counted
+
+
+def recovery_sector(start, lead, error, pairs_before):
+    """Pair and word lines of one sector that starts with its first word on line start. The
+    sector ends RECOVERY_STOP cycles after its FIFO error, on the error for a burst, or after
+    RECOVERY_FINAL_PAIRS pairs if it has none. Returns the lines and the index of the first pair
+    read while misaligned."""
+    if error is None:
+        pair_lines = list(range(start + lead, start + lead + RECOVERY_FINAL_PAIRS))
+        return pair_lines, tied_word_cycles(pair_lines, lead), len(pair_lines)
+
+    # A pause as long as the delay line, then a short burst whose last word comes with its pair.
+    # Near the error only the last two pairs have full windows, the last one underflows.
+    if error == "burst":
+        resume = start + lead + pairs_before + BURST_PAUSE
+        pair_lines = (list(range(start + lead, start + lead + pairs_before))
+                      + list(range(resume, resume + BURST_PAIRS)))
+        late = len(pair_lines) - 1
+        word_lines = tied_word_cycles(pair_lines, lead)[:late] + pair_lines[late:]
+        return pair_lines, word_lines, late
+
+    # Both streams pause 65 and 66 cycles before the error edge
+    event_line = start + lead + pairs_before + 2
+    guard = {event_line - 65, event_line - 64}
+    stop = event_line + 1 + RECOVERY_STOP
+    if error == "underflow":
+        # From the event line on, each word comes on the line of its own pair
+        pair_lines = [line for line in range(start + lead, stop) if line not in guard]
+        late = pair_lines.index(event_line)
+        word_lines = tied_word_cycles(pair_lines, lead)[:late] + pair_lines[late:]
+        return pair_lines, word_lines, late
+
+    # The pairs skip the event line while the words go on into a full FIFO
+    word_lines = [line for line in range(start, stop) if line not in guard]
+    pair_lines = [line for line in range(start + lead, stop) if line not in guard | {event_line}]
+    first = pair_lines.index(event_line + 1)
+    return pair_lines, word_lines, first
+
+
+def align_recovery_case(table, cand_weight, num_taps):
+    """Repeated FIFO errors in a stream with LMS on, each followed at once by the host's
+    recovery: flush, clear the status, restart both streams and set LMS_EN again.
+
+    Aligned pairs get the neighbor word ALIGNED_WORD and every pair read while misaligned gets
+    a word with both upper-track bits set, so that only misaligned pairs reach the counter
+    contexts. The zero word of an underflow gives counter contexts too."""
+    rng = np.random.default_rng(191)
+    counted = counter_table(table, num_taps, rng)
+    pairs, words, enables, flushes = [], [], [], []
+    start = 0
+    previous_lines = []
+    errors = RECOVERY_ERRORS + (None,)
+    for index, error in enumerate(errors):
+        lead = RECOVERY_LEAD[error or errors[index - 1]]
+        pairs_before = int(rng.integers(*RECOVERY_PAIRS))
+        pair_lines, word_lines, misaligned_from = recovery_sector(start, lead, error, pairs_before)
+        count = max(len(pair_lines), len(word_lines))
+        aligned = 2 * misaligned_from
+        upper = np.ones(2 * count, dtype=int)
+        lower = rng.integers(0, 2, 2 * count)
+        upper[:aligned] = np.resize([ALIGNED_WORD & 1, (ALIGNED_WORD >> 2) & 1], aligned)
+        lower[:aligned] = np.resize([(ALIGNED_WORD >> 1) & 1, ALIGNED_WORD >> 3], aligned)
+        sector = channel(rng, rng.integers(0, 2, 2 * count), SET_NOISE[WORKLOAD_SET], upper,
+                         lower)
+        segment_pairs, segment_words = sector_stream(sector, pair_lines, word_lines)
+        pairs += segment_pairs
+        words += segment_words
+
+        if index > 0:
+            # The fourth pair of the sector is the first whose window is full at the LMS input.
+            # After a burst, the aligned pair before the underflow must find LMS_EN set again.
+            due = pair_lines[3] + LMS_INPUT_DELAY
+            if errors[index - 1] == "burst":
+                due = previous_lines[-2] + LMS_INPUT_DELAY
+            enables.append(due)
+        previous_lines = pair_lines
+        if error is not None:
+            stop = max(pair_lines[-1], word_lines[-1]) + 1
+            start = stop + RECOVERY_RESTART[error]
+            flushes.append(start - 1)
+    cycles = assemble(pairs[-1][0] + 1, rng, pairs, words, (), enables, flushes)
+    return Case("align_recovery", cycles, counted, cand_weight, WORKLOAD_SET, True)
+
+
 def build_cases(num_taps):
     table, cand_weight = start_table(num_taps)
     return {
@@ -657,6 +766,7 @@ def build_cases(num_taps):
         "long_gap": long_gap_case(table, cand_weight),
         "collision": collision_case(table, num_taps),
         "fifo_flush": fifo_flush_case(table, cand_weight),
+        "align_recovery": align_recovery_case(table, cand_weight, num_taps),
     }
 
 

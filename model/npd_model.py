@@ -158,6 +158,7 @@ class Pair:
     neighbor: int = 0
     set_index: int = 0
     decision: int = 0
+    misaligned: bool = False
 
 
 @dataclass
@@ -321,6 +322,11 @@ class Detector:
         return self.valid_record[-1], ((top >> 1) & 1) | ((top & 1) << 1)
 
     # LMS adaptation
+    def window_aligned(self):
+        """Pairs m-3 to m all valid and read while the FIFO was aligned. A misaligned pair
+        still takes its slot."""
+        return all(pair is not None and not pair.misaligned for pair in self.lms_window)
+
     def lms_step(self):
         record = self.lms_records.pop(self.edge - LMS_INPUT_DELAY, None)
         self.lms_window.append(record)
@@ -330,7 +336,7 @@ class Detector:
         self.lms_count += 1
 
         # LMS_EN as left by this edge, after any FIFO error on it
-        if not self.lms_enable or None in self.lms_window:
+        if not self.lms_enable or not self.window_aligned():
             return
 
         window = list(self.lms_window)
@@ -392,6 +398,8 @@ class Detector:
             self.table[index] = word
 
         # Edge 2 of the pair registered on the previous edge
+        lost_before = self.align_lost
+        pair = None
         if not reset and self.port_pair is not None:
             pair = self.port_pair
             pair.neighbor = self.fifo_pop()
@@ -402,6 +410,10 @@ class Detector:
             self.fifo_flush()
         elif not reset and self.port_word is not None:
             self.fifo_push(self.port_word)
+
+        # Misaligned from the edge of a FIFO error through the edge of the flush that ends it
+        if pair is not None:
+            pair.misaligned = lost_before or self.error_edge == edge
 
         # Output register behind the two stages of the best-state search, then the trellis step
         oldest, bits = self.search.popleft()

@@ -291,7 +291,7 @@ def test_lms_forward_updates_one_entry_on_consecutive_cycles():
 
 @pytest.mark.parametrize("name", ["workload", "gaps_lms", "fifo_underflow", "fifo_overflow",
                                   "det_reset", "lms_forward", "noisy_lms", "det_reset_short",
-                                  "long_gap", "collision", "fifo_flush"])
+                                  "long_gap", "collision", "fifo_flush", "align_recovery"])
 def test_updates_compose_in_order(name):
     case = cases()[name]
     files, detector = model_files(name)
@@ -391,7 +391,8 @@ def mark_barriers(cycles):
     return barriers
 
 
-@pytest.mark.parametrize("name, count", [("det_reset_short", 2), ("fifo_flush", 6)])
+@pytest.mark.parametrize("name, count", [("det_reset_short", 2), ("fifo_flush", 6),
+                                         ("align_recovery", 18)])
 def test_ctrl_write_edge_is_free_after_its_barrier(name, count):
     """The bench's CTRL write lands somewhere between the barrier and the marked edge, so the
     results must not depend on where. The earliest edge a write can act on is two after the
@@ -551,6 +552,117 @@ def test_flush_case_adapts_only_while_aligned():
         assert not [u for u in detector.updates if stop <= u.edge < restart]
         assert [u for u in detector.updates if restart <= u.edge < restart + 50]
     assert detector.lms_enable and detector.status() == 0b011
+
+
+# Misaligned pairs
+class PairLog(Detector):
+    """Keeps every pair, so that an update can be traced to the pairs of its window."""
+
+    def __init__(self, *args):
+        self.read_pairs = {}
+        super().__init__(*args)
+
+    def pair_metrics(self, pair):
+        self.read_pairs[pair.edge] = pair
+        return super().pair_metrics(pair)
+
+
+class Unmended(PairLog):
+    """Adapts pairs read while misaligned, so only gaps break the LMS window."""
+
+    def window_aligned(self):
+        return None not in self.lms_window
+
+
+def test_pairs_are_misaligned_from_the_error_through_the_flush():
+    case = cases()["workload"]
+    detector = PairLog(case.table, committed_taps(), case.cand_weight, case.set_index, True)
+    pair_only = Cycle(1, 1, 0, 0, 0)
+    cycles = [pair_only, Cycle(1, 0, 0, 1, 5), pair_only, Cycle(1, 0, 0, 1, 6), pair_only,
+              Cycle(fifo_flush_write=1), Cycle(1, 0, 0, 1, 8), pair_only]
+    detector.run(cycles, 70)
+    assert detector.events == [(1, "underflow"), (5, "flush")]
+
+    # The pair that reads on the flush edge takes its word first and is still misaligned
+    taken = [(edge, pair.neighbor, pair.misaligned) for edge, pair in detector.read_pairs.items()]
+    assert taken == [(0, 0, True), (2, 5, True), (4, 6, True), (7, 8, False)]
+
+    # Misaligned pairs still take their slots
+    assert detector.lms_count == 4
+
+
+def recovery_run(variant, flush_delay=None, enable_delay=None):
+    """align_recovery with every flush moved to flush_delay edges after the stop of both
+    streams, and every LMS_EN write to enable_delay edges after the flush mark, its barrier.
+    None keeps the marked edge."""
+    case = cases()["align_recovery"]
+    barriers = mark_barriers(case.cycles)
+    cycles = [Cycle(c.reset_n, c.sample_valid, c.sample_data, c.neighbor_valid, c.neighbor_bits)
+              for c in case.cycles]
+    for mark in sorted(barriers):
+        if case.cycles[mark].fifo_flush_write:
+            moved = mark if flush_delay is None else barriers[mark] + 1 + flush_delay
+            cycles[moved].fifo_flush_write = 1
+        else:
+            moved = mark if enable_delay is None else barriers[mark] + enable_delay
+            cycles[moved].lms_enable_write = 1
+    detector = variant(case.table, committed_taps(), case.cand_weight, case.set_index, True)
+    outputs = detector.run(cycles, gen_cases.TABLE_DRAIN)
+    return outputs, detector
+
+
+def counter_entry(index):
+    set_index, neighbor_context = index // 128, (index % 128) // 8
+    return set_index == gen_cases.WORKLOAD_SET and neighbor_context in gen_cases.COUNTER_CONTEXTS
+
+
+@pytest.mark.parametrize("flush_delay, enable_delay", [(None, None), (1, 2), (8, 17), (1, None)])
+def test_recovery_adapts_only_aligned_windows_for_any_host_timing(flush_delay, enable_delay):
+    """The bench's host flushes about 8 edges after the stop and sets LMS_EN about 17 edges
+    after the flush mark, while misaligned pairs still reach the LMS input. Every timing from
+    two edges after each barrier to the mark gives the same results."""
+    files, detector = model_files("align_recovery")
+    outputs, moved = recovery_run(PairLog, flush_delay, enable_delay)
+    lines = [f"{valid << 2 | bits:x}" for valid, bits in outputs[:len(files["out.hex"])]]
+    assert lines == files["out.hex"]
+    assert moved.table == detector.table and moved.updates == detector.updates
+    assert [kind for _, kind in moved.events] == [kind for _, kind in detector.events]
+    for update in moved.updates:
+        edges = range(update.pair_edge - 3, update.pair_edge + 1)
+        assert all(edge in moved.read_pairs and not moved.read_pairs[edge].misaligned
+                   for edge in edges)
+        assert not counter_entry(update.index)
+
+
+@pytest.mark.parametrize("flush_delay, enable_delay", [(1, 2), (8, 17)])
+def test_recovery_counts_misaligned_updates(flush_delay, enable_delay):
+    """Without the misaligned check the pairs read between the error and the stop adapt once
+    LMS_EN is set again, the underflowing last pair of each burst among them. Each such update
+    adds one to the mean of a counter entry, which no aligned pair updates, so the table's
+    means count them. LMS_EN on the earliest edge that the marks allow exposes the most pairs,
+    so the taps walk furthest."""
+    taps = committed_taps()
+    _, detector = recovery_run(Unmended, flush_delay, enable_delay)
+    mended = model_files("align_recovery")[1]
+    misaligned = [update for update in detector.updates
+                  if detector.read_pairs[update.pair_edge].misaligned]
+    errors = [edge for edge, kind in detector.events if kind != "flush"]
+    assert len(errors) == len(gen_cases.RECOVERY_ERRORS)
+    for error, later in zip(errors, errors[1:] + [detector.edge + 1]):
+        assert any(error <= update.pair_edge + 1 < later for update in misaligned)
+    assert any(detector.read_pairs[update.pair_edge].neighbor == 0 for update in misaligned)
+
+    for update in detector.updates:
+        assert counter_entry(update.index) == (update in misaligned)
+    for update in misaligned:
+        assert unpack_entry(update.new, taps).mean == unpack_entry(update.old, taps).mean + 1
+
+    # The trellis links misaligned pairs to their aligned neighbors, so only the counter
+    # entries are compared
+    counted = sum(unpack_entry(new, taps).mean - unpack_entry(old, taps).mean
+                  for index, (new, old) in enumerate(zip(detector.table, mended.table))
+                  if counter_entry(index))
+    assert counted == len(misaligned)
 
 
 # Table read during a write to the same row
@@ -766,7 +878,7 @@ def test_committed_vectors_are_current(name):
 
 
 @pytest.mark.parametrize("name", ["merge", "det_reset", "lms_forward", "det_reset_short",
-                                  "long_gap", "collision", "fifo_flush"])
+                                  "long_gap", "collision", "fifo_flush", "align_recovery"])
 def test_model_replays_the_files(name):
     def read(file_name):
         return [int(line, 16) for line in (CASES_DIR / name / file_name).read_text().split()]

@@ -57,8 +57,7 @@ module npd_detector_tb;
   logic [7:0] scan_out;
 
   // Interconnect. HREADY comes from the slave that owns the data phase, and from the default slave,
-  // which is always ready, when the block does not, so an address phase can be taken while the
-  // block still holds HREADYOUT low after a fabric reset.
+  // which is always ready, when the block does not.
   logic block_owns_data_phase = 1'b0;
 
   always @(posedge fab_clk) begin
@@ -461,6 +460,17 @@ module npd_detector_tb;
   bit expect_align_lost;
   bit expect_lms;
   int expect_level;
+  logic [31:0] status_after [LINES_MAX];
+  int error_lines [$];
+  int flush_marks [$];
+  int enable_marks [$];
+
+  // Every accepted pair of the stream, with the neighbor contexts of the word it takes
+  int pair_count;
+  int pair_line [LINES_MAX];
+  bit pair_misaligned [LINES_MAX];
+  logic [3:0] pair_context [LINES_MAX][2];
+  logic [31:0] table_read [TABLE_ENTRIES];
 
   // Lines that a file leaves out keep an impossible value, so a short or missing file shows
   function automatic bit load_case(input string name, input bit with_nogap);
@@ -530,17 +540,30 @@ module npd_detector_tb;
   //
   // The same pass gives each mark its barrier, the last line after which the bench may place
   // the write: a reset, a FIFO error, the previous mark or, for a mark in an idle stretch, the
-  // last line with a pair or a word.
-  function automatic void predict_status(input bit lms_start);
+  // last line with a pair or a word. It also follows the words through the FIFO, so each pair
+  // gets its contexts and a misaligned flag, set from the edge of an error through the edge of
+  // the flush that ends it. In a recovery the host clears both sticky bits after each flush.
+  function automatic void predict_status(input bit lms_start, input bit recovery);
     int level;
+    int head;
     int last_event;
     int last_active;
     bit error_now;
+    bit lost_before;
+    logic [3:0] fifo_words [16];
+    logic [3:0] taken;
+    logic [3:0] neighbor_before;
     logic [25:0] line;
     logic [25:0] previous;
     level = 0;
+    head = 0;
     last_event = -1;
     last_active = -1;
+    neighbor_before = 4'h0;
+    pair_count = 0;
+    error_lines.delete();
+    flush_marks.delete();
+    enable_marks.delete();
     expect_overflow = 1'b0;
     expect_underflow = 1'b0;
     expect_align_lost = 1'b0;
@@ -550,28 +573,38 @@ module npd_detector_tb;
       line = (edge_index < stream_lines) ? stim_lines[edge_index] : 26'h040_0000;
       previous = (edge_index > 0) ? stim_lines[edge_index - 1] : 26'h040_0000;
       error_now = 1'b0;
+      lost_before = expect_align_lost;
+      taken = 4'h0;
       if (edge_index < stream_lines)
         mark_barrier[edge_index] = -1;
 
       // Reset sampled on the line before
       if (!previous[22]) begin
         level = 0;
+        neighbor_before = 4'h0;
         expect_overflow = 1'b0;
         expect_underflow = 1'b0;
         expect_align_lost = 1'b0;
         expect_lms = 1'b0;
         expect_reset = 1'b1;
         last_event = edge_index - 1;
+        status_after[edge_index] = 32'h0;
         continue;
       end
 
       if (line[24] || line[23])
         expect_lms = line[23] && !expect_align_lost;
+      if (line[24] && recovery) begin
+        expect_overflow = 1'b0;
+        expect_underflow = 1'b0;
+      end
       if (previous[21]) begin
         if (level == 0) begin
           expect_underflow = 1'b1;
           error_now = 1'b1;
         end else begin
+          taken = fifo_words[head];
+          head = (head + 1) % 16;
           level--;
         end
       end
@@ -582,6 +615,7 @@ module npd_detector_tb;
           expect_overflow = 1'b1;
           error_now = 1'b1;
         end else begin
+          fifo_words[(head + level) % 16] = previous[3:0];
           level++;
         end
       end
@@ -589,11 +623,21 @@ module npd_detector_tb;
         expect_align_lost = 1'b1;
         expect_lms = 1'b0;
         last_event = edge_index - 1;
+        error_lines.push_back(edge_index - 1);
       end else if (line[24]) begin
         expect_align_lost = 1'b0;
       end
       if (previous[21] || previous[4])
         last_active = edge_index - 1;
+
+      if (previous[21]) begin
+        pair_line[pair_count] = edge_index - 1;
+        pair_misaligned[pair_count] = lost_before || error_now;
+        pair_context[pair_count][0] = {taken[0], taken[1], neighbor_before[2], neighbor_before[3]};
+        pair_context[pair_count][1] = {taken[2], taken[3], taken[0], taken[1]};
+        neighbor_before = taken;
+        pair_count++;
+      end
 
       if (line[24] || line[23]) begin
         if (line[22] && (line[21] || line[4]))
@@ -601,7 +645,12 @@ module npd_detector_tb;
         else
           mark_barrier[edge_index] = (last_event > last_active) ? last_event : last_active;
         last_event = edge_index;
+        if (line[24])
+          flush_marks.push_back(edge_index);
+        else
+          enable_marks.push_back(edge_index);
       end
+      status_after[edge_index] = {19'h0, 5'(level), 5'h0, expect_align_lost, expect_underflow, expect_overflow};
     end
     expect_level = level;
   endfunction
@@ -702,6 +751,7 @@ module npd_detector_tb;
     ahb_run(count);
     for (int i = 0; i < count; i++) begin
       index = int'((transfers[i].address - ADDR_TABLE) >> 2);
+      table_read[index] = transfers[i].read_data;
       if (transfers[i].error)
         fail($sformatf("table read of entry %0d got ERROR", index));
       else if (transfers[i].read_data !== table_final[index][31:0])
@@ -798,14 +848,228 @@ module npd_detector_tb;
     end
   endtask
 
+  // Stream edges around a time. Edge i of the stream samples line i, half a cycle after the
+  // falling edge on which play_stream drove it.
+  function automatic int edge_after(input real at_ns);
+    return int'($floor((at_ns - stream_start_ns - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  function automatic int edge_before(input real at_ns);
+    return edge_after(at_ns) - 1;
+  endfunction
+
+  // A register write whose address phase is taken at at_ns raises req one fab_clk edge later
+  // at the earliest. The request synchronizer needs two det_clk edges and the detector acts on
+  // the second edge after that.
+  function automatic int earliest_action(input real at_ns);
+    return edge_after(at_ns + FAB_PERIOD_NS) + 3;
+  endfunction
+
+  // The acknowledge rises on the edge that acts. Two fab_clk edges pass it through its
+  // synchronizer, the bridge's state takes it on the third and HREADYOUT on the fourth, so a
+  // transfer that completes at done_ns acted within the fab_clk cycle that ends three before.
+  function automatic int acted_from(input real done_ns);
+    return edge_after(done_ns - 4.0 * FAB_PERIOD_NS);
+  endfunction
+
+  function automatic int acted_by(input real done_ns);
+    return edge_before(done_ns - 3.0 * FAB_PERIOD_NS);
+  endfunction
+
+  // Host recovery from each FIFO error, as fast as the bus allows: read STATUS, flush, clear
+  // the sticky bits and set LMS_EN, back to back. Where the streams stopped with the error, the
+  // host flushes at once, sets LMS_EN as soon as its mark allows and clears the sticky bits
+  // last. The flush and LMS_EN writes stand for the marks of the case, so each must act inside
+  // the range that the mark allows.
+  int exposed_least;
+  int exposed_most;
+  int exposed_blind;
+  int recovery_first_line [$];
+  int recovery_last_line [$];
+  int enable_earliest [$];
+  int enable_latest [$];
+
+  function automatic void check_marked_write(input int recovery, input transfer_t write, input int mark);
+    int earliest;
+    int latest;
+    earliest = earliest_action(write.accepted_at);
+    latest = edge_before(write.completed_at);
+    if (earliest < mark_barrier[mark] + 2 || latest > mark)
+      fail($sformatf("%s: recovery %0d writes CTRL = %0h on an edge from %0d to %0d, outside %0d to %0d", case_name,
+                     recovery, write.write_data, earliest, latest, mark_barrier[mark] + 2, mark));
+  endfunction
+
+  task automatic recovery_host();
+    transfer_t flush_write;
+    transfer_t enable_write;
+    string status_read;
+    int read_earliest;
+    int read_latest;
+    bit status_seen;
+    exposed_least = 0;
+    exposed_most = 0;
+    exposed_blind = 0;
+    recovery_first_line.delete();
+    recovery_last_line.delete();
+    enable_earliest.delete();
+    enable_latest.delete();
+    if (error_lines.size() == 0 || error_lines.size() != flush_marks.size() || error_lines.size() != enable_marks.size()) begin
+      fail($sformatf("%s: %0d FIFO errors, %0d flush marks and %0d LMS_EN marks", case_name, error_lines.size(),
+                     flush_marks.size(), enable_marks.size()));
+      return;
+    end
+
+    foreach (error_lines[k]) begin
+      while (det_edges - stream_first_edge <= error_lines[k])
+        @(negedge det_clk);
+      if (mark_barrier[flush_marks[k]] == error_lines[k]) begin
+        set_transfer(0, 1'b1, ADDR_CTRL, 32'h2);
+        ahb_run(1);
+        flush_write = transfers[0];
+        while (det_edges - stream_first_edge <= mark_barrier[enable_marks[k]])
+          @(negedge det_clk);
+        set_transfer(0, 1'b1, ADDR_CTRL, 32'h1);
+        set_transfer(1, 1'b1, ADDR_STATUS, 32'h3);
+        ahb_run(2);
+        enable_write = transfers[0];
+        status_read = "not read";
+        if (flush_write.error || transfers[0].error || transfers[1].error)
+          fail($sformatf("%s: recovery %0d got ERROR", case_name, k));
+      end else begin
+        set_transfer(0, 1'b0, ADDR_STATUS, '0);
+        set_transfer(1, 1'b1, ADDR_CTRL, 32'h2);
+        set_transfer(2, 1'b1, ADDR_STATUS, 32'h3);
+        set_transfer(3, 1'b1, ADDR_CTRL, 32'h1);
+        ahb_run(4);
+        flush_write = transfers[1];
+        enable_write = transfers[3];
+        status_read = $sformatf("%h", transfers[0].read_data);
+        for (int i = 0; i < 4; i++)
+          if (transfers[i].error)
+            fail($sformatf("%s: recovery %0d, transfer %0d to %h got ERROR", case_name, k, i, transfers[i].address));
+
+        // STATUS as some edge of the read left it
+        read_earliest = earliest_action(transfers[0].accepted_at) - 1;
+        read_latest = edge_before(transfers[0].completed_at);
+        status_seen = 1'b0;
+        for (int e = read_earliest; e <= read_latest; e++)
+          if (e >= 0 && e < stream_lines && transfers[0].read_data === status_after[e])
+            status_seen = 1'b1;
+        if (!status_seen)
+          fail($sformatf("%s: recovery %0d reads STATUS %h, expected %h", case_name, k, transfers[0].read_data,
+                         status_after[read_latest]));
+      end
+
+      // Each write must act from two edges after its mark's barrier to the mark, as the
+      // generator allows, so these checks take the widest bounds
+      check_marked_write(k, flush_write, flush_marks[k]);
+      check_marked_write(k, enable_write, enable_marks[k]);
+
+      recovery_first_line.push_back(error_lines[k]);
+      recovery_last_line.push_back(flush_marks[k]);
+      enable_earliest.push_back(acted_from(enable_write.completed_at));
+      enable_latest.push_back(acted_by(enable_write.completed_at));
+      $display("%s: recovery %0d from the error on line %0d: STATUS %s, flush on edge %0d to %0d, CTRL = 1 on edge %0d to %0d",
+               case_name, k, error_lines[k], status_read, acted_from(flush_write.completed_at),
+               acted_by(flush_write.completed_at), enable_earliest[k], enable_latest[k]);
+    end
+  endtask
+
+  function automatic bit decided_bit(input int n);
+    if (n < 0)
+      return 1'b0;
+    return played_decisions[n / 2][n % 2];
+  endfunction
+
+  // Misaligned pairs and the table. A pair registered on edge t reaches the LMS input on edge
+  // t + 64 and writes on edge t + 69. A misaligned pair is exposed when LMS_EN was set again by
+  // edge t + 64 and the three cycles before it held valid pairs, so that only the misaligned
+  // check keeps it from adapting. The case gives misaligned pairs contexts that no aligned pair
+  // reads, with entries in which every update adds one to the mean, so the read-back means
+  // count their updates.
+  int pair_entry [LINES_MAX];
+  int pair_exposure [LINES_MAX];
+
+  task automatic count_misaligned_updates(input int case_set);
+    int aligned_contexts;
+    int updates;
+    int extra;
+    int slot;
+    int n;
+    int shown;
+    bit full_window;
+
+    aligned_contexts = 0;
+    for (int m = 0; m < pair_count; m++)
+      if (!pair_misaligned[m])
+        aligned_contexts |= (1 << pair_context[m][0]) | (1 << pair_context[m][1]);
+
+    // Entry that each exposed pair would update, from the decisions the bench saw
+    for (int m = 0; m < pair_count && m < played_count; m++) begin
+      pair_exposure[m] = 0;
+      if (!pair_misaligned[m])
+        continue;
+      full_window = 1'b1;
+      for (int back = 1; back <= 3; back++)
+        if (pair_line[m] < back || !stim_lines[pair_line[m] - back][21] || !stim_lines[pair_line[m] - back][22])
+          full_window = 1'b0;
+      slot = m % 2;
+      n = 2 * m + slot;
+      pair_entry[m] = 128 * case_set + 8 * int'(pair_context[m][slot]) + 4 * decided_bit(n) + 2 * decided_bit(n - 1)
+                      + decided_bit(n - 3);
+      foreach (recovery_first_line[k])
+        if (full_window && pair_line[m] >= recovery_first_line[k] && pair_line[m] <= recovery_last_line[k]
+            && pair_line[m] + 64 >= enable_earliest[k]) begin
+          pair_exposure[m] = (pair_line[m] + 64 >= enable_latest[k]) ? 2 : 1;
+          exposed_most++;
+          if (pair_exposure[m] == 2)
+            exposed_least++;
+          if (aligned_contexts[pair_context[m][slot]])
+            exposed_blind++;
+        end
+    end
+
+    updates = 0;
+    shown = 0;
+    for (int index = 128 * case_set; index < 128 * case_set + 128; index++) begin
+      if (aligned_contexts[(index % 128) / 8])
+        continue;
+      extra = int'($signed(table_read[index][6 * num_taps +: 8])) - int'($signed(table_final[index][6 * num_taps +: 8]));
+      updates += extra;
+      if (extra != 0 && shown < 5) begin
+        shown++;
+        $display("%s: entry %0d took %0d updates from misaligned pairs, of these exposed pairs:", case_name, index, extra);
+        for (int m = 0; m < pair_count && m < played_count; m++)
+          if (pair_exposure[m] == 2 && pair_entry[m] == index)
+            $display("%s:   pair on line %0d, update due on edge %0d", case_name, pair_line[m], pair_line[m] + 69);
+          else if (pair_exposure[m] == 1 && pair_entry[m] == index)
+            $display("%s:   pair on line %0d, update due on edge %0d if LMS_EN was set at the earliest", case_name,
+                     pair_line[m], pair_line[m] + 69);
+      end
+    end
+
+    $display("%s: %0d LMS updates from pairs read while misaligned (%0d to %0d pairs exposed by the recovery timing)",
+             case_name, updates, exposed_least, exposed_most);
+    if (updates != 0)
+      fail($sformatf("%s: %0d LMS updates from pairs read while misaligned", case_name, updates));
+    if (exposed_least == 0)
+      fail($sformatf("%s: no misaligned pair reached the LMS input after LMS_EN was set again, so the count shows nothing",
+                     case_name));
+    if (exposed_blind != 0)
+      fail($sformatf("%s: %0d exposed pairs read contexts that aligned pairs read too, so the count misses them", case_name,
+                     exposed_blind));
+  endtask
+
   // One case of tests/cases, from reset to the table read-back
   task automatic run_case(input string name, input bit with_nogap, input bit fabric_resets = 1'b0);
     bit loaded [TABLE_ENTRIES];
+    bit recovery;
     int case_set;
     int case_weight;
     int valid_lines;
 
     case_name = name;
+    recovery = name == "align_recovery";
     if (!load_case(name, with_nogap))
       return;
     if (config_values[0] != 32'(num_taps)) begin
@@ -818,7 +1082,7 @@ module npd_detector_tb;
 
     detector_reset(20);
     for (int i = 0; i < TABLE_ENTRIES; i++)
-      loaded[i] = (i / 128 == case_set) || (i / 128 == 0) || (table_final[i] != table_start[i]);
+      loaded[i] = recovery || (i / 128 == case_set) || (i / 128 == 0) || (table_final[i] != table_start[i]);
     load_table(loaded);
     write_register(ADDR_CAND_WEIGHT, 32'(case_weight));
     write_register(ADDR_SET, 32'(case_set));
@@ -826,7 +1090,7 @@ module npd_detector_tb;
     expect_register(ADDR_CAND_WEIGHT, 32'(case_weight), {name, ": CAND_WEIGHT"});
     expect_register(ADDR_SET, 32'(case_set), {name, ": SET"});
     expect_register(ADDR_CTRL, {31'h0, config_values[3][0]}, {name, ": CTRL"});
-    predict_status(config_values[3][0]);
+    predict_status(config_values[3][0], recovery);
     repeat ($urandom_range(3, 30)) @(negedge det_clk);
 
     // Far ahead until the stream starts, so the CTRL writer waits
@@ -835,7 +1099,10 @@ module npd_detector_tb;
       play_stream(stream_lines);
       if (fabric_resets)
         fabric_resets_during_stream(case_set);
-      ctrl_writes_during_stream();
+      if (recovery)
+        recovery_host();
+      else
+        ctrl_writes_during_stream();
     join
 
     valid_lines = 0;
@@ -850,6 +1117,8 @@ module npd_detector_tb;
 
     repeat (100) @(negedge det_clk);
     compare_table(loaded);
+    if (recovery)
+      count_misaligned_updates(case_set);
     check_status_after_case(case_set, case_weight);
     $display("%s: %0d stimulus lines, %0d decisions", name, stream_lines, played_count);
   endtask
@@ -1302,6 +1571,7 @@ module npd_detector_tb;
   bit fabric_released;
   int fabric_old_seen;
   int fabric_new_seen;
+  int fabric_idle_waits;
 
   // An offset of -1 lets the edge that takes the address phase also sample the reset
   task automatic fabric_pulse_after_address(input int offset, input int width);
@@ -1318,9 +1588,79 @@ module npd_detector_tb;
         fabric_released = 1'b1;
       end
       #(SETTLE_NS);
-      if (k >= 2 && ahb_hreadyout !== 1'b0)
-        fail($sformatf("HREADYOUT is high %0d cycles into a %0d-cycle fabric reset", k, width));
+      if (k >= 2 && ahb_hreadyout !== 1'b1)
+        fail($sformatf("HREADYOUT is low %0d cycles into a %0d-cycle fabric reset", k, width));
     end
+  endtask
+
+  // A fabric reset of width edges with the bus idle. HREADYOUT is sampled high on every edge of
+  // the reset, the IDLEs sampled on E0, the first edge with fab_rst_n high, and on E1 get a
+  // zero-wait OKAY, and an access whose address phase is taken on E2 completes, with or without
+  // waits. Kinds: 0 BRIDGE_STATUS read, 1 SET read, 2 CAND_WEIGHT write.
+  task automatic fabric_reset_idle_trial(input int width, input int trial);
+    logic [31:0] set_value;
+    logic [31:0] value;
+    int kind;
+
+    kind = trial % 3;
+    value = 32'($urandom_range(63));
+    read_register(ADDR_SET, set_value);
+    if (kind == 0)
+      set_transfer(0, 1'b0, ADDR_BRIDGE_STATUS, '0);
+    else if (kind == 1)
+      set_transfer(0, 1'b0, ADDR_SET, '0);
+    else
+      set_transfer(0, 1'b1, ADDR_CAND_WEIGHT, value);
+
+    // Outputs read after a falling edge are those that the next rising edge samples
+    @(negedge fab_clk);
+    drive_address(-1);
+    ahb_hsel = trial % 2;
+    fab_rst_n = 1'b0;
+    for (int k = 1; k <= width; k++) begin
+      #(SETTLE_NS);
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("fabric idle trial %0d: HREADYOUT is %b on edge %0d of a %0d-edge fabric reset", trial,
+                       ahb_hreadyout, k, width));
+      @(negedge fab_clk);
+    end
+
+    // IDLE with HSEL high on E0 and E1
+    fab_rst_n = 1'b1;
+    ahb_hsel = 1'b1;
+    #(SETTLE_NS);
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("fabric idle trial %0d: HREADYOUT is %b on E0 after a %0d-edge fabric reset", trial, ahb_hreadyout,
+                     width));
+    @(negedge fab_clk);
+    #(SETTLE_NS);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("fabric idle trial %0d: the IDLE sampled on E0 after a %0d-edge reset gets HREADYOUT %b HRESP %b",
+                     trial, width, ahb_hreadyout, ahb_hresp));
+
+    // Address phase on E2 while the IDLE of E1 gets its answer
+    fork
+      ahb_run(1);
+      begin
+        @(negedge fab_clk);
+        #(SETTLE_NS);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("fabric idle trial %0d: the IDLE sampled on E1 after a %0d-edge reset gets HREADYOUT %b HRESP %b",
+                         trial, width, ahb_hreadyout, ahb_hresp));
+      end
+    join
+
+    if (transfers[0].error)
+      fail($sformatf("fabric idle trial %0d: access to %h right after the reset got ERROR", trial, transfers[0].address));
+    else if (kind == 0 && transfers[0].read_data !== 32'h2)
+      fail($sformatf("fabric idle trial %0d: BRIDGE_STATUS reads %h right after the reset", trial, transfers[0].read_data));
+    else if (kind == 1 && transfers[0].read_data !== set_value)
+      fail($sformatf("fabric idle trial %0d: SET reads %h right after the reset, expected %h", trial, transfers[0].read_data,
+                     set_value));
+    else if (kind == 2)
+      expect_register(ADDR_CAND_WEIGHT, value,
+                      $sformatf("fabric idle trial %0d: CAND_WEIGHT written right after the reset", trial));
+    fabric_idle_waits += transfers[0].waits;
   endtask
 
   // Kinds: 0 SET write, 1 table write, 2 table read, 3 SET rewrite, 4 INFO read
@@ -1418,6 +1758,14 @@ module npd_detector_tb;
 
   task automatic run_fabric_reset_test();
     int trial;
+    fabric_idle_waits = 0;
+    for (int width = 3; width <= 10; width++) begin
+      arm_watchdog(20000.0);
+      fabric_reset_idle_trial(width, width - 3);
+    end
+    $display("fab_reset: 8 idle fabric resets of 3 to 10 edges, the first access after them waited %0d cycles in all",
+             fabric_idle_waits);
+
     trial = 0;
     fabric_old_seen = 0;
     fabric_new_seen = 0;
@@ -1665,7 +2013,7 @@ module npd_detector_tb;
       "gaps_lms": cases = '{"gaps_lms", "noisy_lms"};
       "lms_forward": cases = '{"lms_forward", "collision"};
       "det_reset": cases = '{"det_reset", "det_reset_short"};
-      "fifo": cases = '{"fifo_underflow", "fifo_overflow", "fifo_flush"};
+      "fifo": cases = '{"fifo_underflow", "fifo_overflow", "fifo_flush", "align_recovery"};
       "case": cases = '{case_name};
       "ahb": run_ahb_test();
       "det_reset_ahb": run_detector_reset_test();

@@ -101,6 +101,8 @@ module fifo_flush_tb;
     logic [15:0] dly_samples;
     logic [3:0]  dly_neighbor;
     logic [1:0]  dly_set;
+    logic        align_lost;
+    logic        dly_misaligned;
 
     config_regs #(
         .NUM_TAPS(1)
@@ -119,6 +121,7 @@ module fifo_flush_tb;
         .set_sel       (set_sel),
         .cand_weight   (cand_weight),
         .fifo_flush    (fifo_flush),
+        .align_lost    (align_lost),
         .fifo_overflow (fifo_overflow),
         .fifo_underflow(fifo_underflow),
         .fifo_level    (fifo_level),
@@ -140,6 +143,7 @@ module fifo_flush_tb;
         .neighbor_bits (neighbor_bits),
         .set_sel       (set_sel),
         .fifo_flush    (fifo_flush),
+        .align_lost    (align_lost),
         .pair_valid_e1 (pair_valid_e1),
         .samples_e1    (samples_e1),
         .ctx0_e1       (ctx0_e1),
@@ -151,7 +155,8 @@ module fifo_flush_tb;
         .dly_valid     (dly_valid),
         .dly_samples   (dly_samples),
         .dly_neighbor  (dly_neighbor),
-        .dly_set       (dly_set)
+        .dly_set       (dly_set),
+        .dly_misaligned(dly_misaligned)
     );
 
     always #(HALF_PERIOD) clk = ~clk;
