@@ -44,14 +44,18 @@ set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[7]}]
 
 # Scan enable
-# scan_enable reaches the flops and clock gates of both clocks, so it is timed
-# against each. Its paths into the other clock's flops fall under the
-# crossings' bound of 1250 ps below, which is why its budget is 500 ps where
-# scan_in has 2000.
-set_input_delay {*}$det_outside -max 500 [get_ports scan_enable]
+# scan_enable reaches the flops and clock gates of both clocks, so it gets a
+# budget against each, as the chains' ports have. Its paths from one clock's
+# budget into the other clock's flops are crossings, and they are bounded by
+# the shift period rather than the functional 1250 ps below, because the
+# signal holds one value through a whole shift and its buffer tree spans the
+# die.
+set_input_delay {*}$det_outside -max 2000 [get_ports scan_enable]
 set_input_delay {*}$det_outside -min 0 [get_ports scan_enable]
-set_input_delay {*}$fab_outside -max 500 -add_delay [get_ports scan_enable]
+set_input_delay {*}$fab_outside -max 2000 -add_delay [get_ports scan_enable]
 set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_enable]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks det_clk] -through [get_ports scan_enable] -to [get_clocks fab_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_enable] -to [get_clocks det_clk]
 
 # det_clk interfaces
 # The functional budgets stay in place so that every port is timed in shift
