@@ -173,5 +173,5 @@ max = 1500
 [[fault]]
 name = "eco_budgets_500"
 build = "sed -i 's/-max 650/-max 500/' eco/npd_detector_eco_func.sdc eco/npd_detector_eco_shift.sdc"
-fails = "sdc"
+fails = "sdc:input_delay/func"
 needs = ["build/eco/final.odb"]
