@@ -74,12 +74,15 @@ need a flow stage that has not run yet.
      - serious
      - ``det_ready`` is cleared by reset and set 16 cycles after it ends with
        the request low. The bridge's copy resets to 0, answers ERROR while
-       low and for a transfer in flight when it falls, and holds
-       HREADYOUT low until the copy is valid after a fabric reset.
+       low and for a transfer in flight when it falls, and holds a transfer
+       in its data phase until the copy is valid after a fabric reset.
+       HREADYOUT is high in reset and for every IDLE, as AMBA AHB asks.
      - Bench run ``det_reset_ahb`` (pulses of 1, 2, 3, 7 and 20 cycles through
        every phase of a register write, a table write and a table read) and
-       ``fab_reset``. The crossings check of sign-off waits for the routed
-       netlist.
+       ``fab_reset`` (fabric resets of 3 to 10 edges with HREADYOUT high on
+       every edge, zero-wait OKAY for the IDLEs on the first two edges after
+       the reset, and an access right after it that waits and completes).
+       Pass. Sign-off's crossings check on the routed netlist passes.
    * - DR-07
      - A 16-cycle reset in mid-traffic empties the skew FIFO while both
        streams run, so every later pair takes the wrong context and LMS
@@ -253,10 +256,17 @@ as it stood, and what was done.
      - serious
      - Fixed. ``CTRL.FIFO_FLUSH`` empties the skew FIFO, ``STATUS.ALIGN_LOST``
        records an overflow or underflow until a flush or a detector reset,
-       and ``LMS_EN`` can't be set while it is high.
+       and ``LMS_EN`` can't be set while it is high. Pairs read from the edge
+       of the error through the edge of the flush carry a mark to the LMS
+       input and never adapt, because pairs read before the flush still reach
+       the LMS input up to 64 cycles after it, when a fast host may have set
+       ``LMS_EN`` again.
      - ``fifo_flush`` in the ``fifo`` run (overflow and underflow, each with
        a refused ``LMS_EN`` write, a flush and a restart), register checks in
-       the ``fifo`` and ``ahb`` runs. Passes.
+       the ``fifo`` and ``ahb`` runs, and ``align_recovery`` in the ``fifo``
+       run (seven underflows and two overflows, each followed at once by the
+       host's recovery, with a count of the updates from misaligned pairs,
+       which must be 0). Passes.
 
 Review of the fractional LMS step
 ---------------------------------

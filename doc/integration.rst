@@ -2,7 +2,8 @@ Integration notes
 =================
 
 The detector is delivered as one hard block, ``npd_detector``, with the views
-that ``make handoff`` builds (GDS, LEF, Liberty, netlist, SPEF and SDC). This
+that ``make handoff`` builds (GDS, LEF, netlist, SPEF, an SDC for each mode
+and Liberty for each mode and corner). This
 note is for the chip team that places it next to the equalizer, the read-path
 decoder and the fabric.
 
@@ -73,6 +74,32 @@ registers within 10 ps of that mean at SS and FF.
 The ports keep more than 300 ps of setup slack at SS in both revisions, so
 the budgets can grow a little further without a change to the block.
 
+Scan
+----
+
+Both clocks shift at 100 MHz. The chip drives ``scan_enable`` high for the
+whole shift and low for capture and functional use, and the functional
+views hold it at 0, so they carry no arcs on the scan ports. The shift mode
+has its own SDC and its own Liberty views at SS and FF, which carry the
+setup and hold arcs of ``scan_in`` and ``scan_enable``. Shift timing at the
+chip level uses those views with these budgets outside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget outside the block
+     - against
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 2.0 ns
+     - ``det_clk``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 2.0 ns
+     - ``fab_clk``
+   * - ``scan_enable``
+     - 2.0 ns
+     - each clock, at that clock's own flip-flops and clock gates
+
 Clock latency
 -------------
 
@@ -136,7 +163,9 @@ together, and the host writes the configuration again before it enables
 LMS. After a FIFO error ``STATUS.ALIGN_LOST`` is set and LMS can't be enabled.
 The host has the upstream stop both streams, writes ``CTRL.FIFO_FLUSH``,
 clears the sticky status bit, has both streams restarted together with the
-neighbor words ahead, and then enables LMS again.
+neighbor words ahead, and then enables LMS again. It needn't wait before that
+last write, because no pair read while the alignment was lost adapts the
+tables.
 
 Power
 -----

@@ -145,11 +145,14 @@ Resets
        ``det_rst_n`` is sampled low
      - at the first edge at which ``det_rst_n`` is sampled high
    * - AHB-Lite
-     - ``ahb_hreadyout`` is 0
-     - an address phase in the first cycle after ``fab_rst_n`` is sampled
-       high is held with ``ahb_hreadyout`` low until the bridge's copy of
-       ``det_ready`` is valid, two ``fab_clk`` edges later, and then
-       completes as below
+     - ``ahb_hreadyout`` is 1, as AMBA AHB asks of every subordinate in
+       reset, and an address phase on the first edge that samples
+       ``fab_rst_n`` low is ignored
+     - at the second edge at which ``fab_rst_n`` is sampled high, while
+       IDLE transfers get a zero-wait OKAY from the first. An address phase
+       on that second edge waits in its data phase with ``ahb_hreadyout``
+       low until the bridge's copy of ``det_ready`` is valid, two
+       ``fab_clk`` edges later, and then completes as below
 
 A detector reset returns the configuration to its defaults, with LMS off,
 clears the skew FIFO and the status bits, and leaves the table contents as
@@ -176,7 +179,9 @@ high in an address phase. Only word transfers (``ahb_hsize`` = 2) to an
 aligned address in the map below are supported. Any other size, an unaligned
 address or an unmapped address gets a two-cycle ERROR response and has no
 effect. Detector-domain accesses hold ``ahb_hreadyout`` low while the
-handshake runs, typically 6 to 8 ``fab_clk`` cycles. ``BRIDGE_STATUS`` is
+handshake runs, for 4 or 5 ``fab_clk`` cycles for a register and 6 or 7 for
+a table entry at the rated clocks, longer just after a fabric reset.
+``BRIDGE_STATUS`` is
 answered by the bridge with no wait state. Reads return 0 in reserved bits,
 and writes to read-only bits are ignored.
 
@@ -250,9 +255,12 @@ Registers
      - rw
      - entry *i* = 128 set + 8 context + condition, 0 to 511
 
-``DET_RESET`` is set when the bridge's copy of ``det_ready`` falls. Writes to
-``SET`` and ``CAND_WEIGHT`` take effect for pairs accepted after the
-detector acts on the write, so the host changes them between sectors.
+``DET_RESET`` is set on the ``fab_clk`` edge after the bridge's copy of
+``det_ready`` falls, so one read can return ``DET_READY`` = 0 with
+``DET_RESET`` = 0. Writes to ``SET`` and ``CAND_WEIGHT`` take effect from the
+pair accepted on the edge at which the detector acts on the write, so the
+host changes them between sectors. The LMS unit reads ``CAND_WEIGHT`` later,
+when the pair reaches its input (specification, LMS adaptation).
 
 Where requests meet
 -------------------

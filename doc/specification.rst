@@ -451,9 +451,9 @@ are set and ``LMS_EN`` is cleared on edge *t+1*. A word that arrives while 16
 words are held (after the same edge's read) is dropped, and ``FIFO_OVERFLOW``
 and ``ALIGN_LOST`` are set and ``LMS_EN`` is cleared on the edge at which it
 would have entered. One lost or extra word misaligns every later context,
-and the FIFO can't realign itself. While ``ALIGN_LOST`` is set, a write to
-``CTRL`` leaves ``LMS_EN`` at 0 whatever it writes, so that the LMS unit never
-trains on wrong contexts.
+and the FIFO can't realign itself. A word lost or added upstream that causes
+neither error is not detected. While ``ALIGN_LOST`` is set, a write to
+``CTRL`` leaves ``LMS_EN`` at 0 whatever it writes.
 
 The host realigns the streams with a flush. On the edge at which the
 detector acts on a ``CTRL`` write with ``FIFO_FLUSH`` = 1, the FIFO becomes
@@ -468,12 +468,21 @@ the flush edge itself (only an underflow can fall there) wins and leaves
 cleared. A flush does not touch path metrics, survivors, histories (the
 neighbor history included), ``SET``, ``CAND_WEIGHT`` or the tables.
 
+A cycle is misaligned from the edge of an underflow or overflow through the
+edge of the flush that ends it, so the pair that reads the FIFO on the flush
+edge is misaligned too. A mark of each misaligned cycle follows its record
+through the delay line, and no pair read in a misaligned cycle adapts the
+tables (see LMS adaptation). The LMS unit therefore never trains on a context
+that the FIFO has found wrong, however soon the host enables LMS again after
+the flush, and the host needs no wait of its own.
+
 A typical recovery after an overflow goes as follows. The host reads
 ``STATUS`` = 0x1005 (``FIFO_OVERFLOW``, ``ALIGN_LOST``, 16 words), has the
 upstream stop both streams, writes ``CTRL`` = 0x2 and clears the sticky bit
 with ``STATUS`` = 0x1. The upstream then restarts both streams together, with
 the neighbor words ahead as after a detector reset, and the host writes
-``CTRL`` = 0x1 to enable LMS again.
+``CTRL`` = 0x1 to enable LMS again. Pairs read in misaligned cycles may
+still reach the LMS input after that write, and are skipped.
 
 The delay line holds, for each cycle, the two samples, the neighbor word,
 the set and the valid bit (23 bits), two cycles to a 46-bit word of the
@@ -481,7 +490,8 @@ the set and the valid bit (23 bits), two cycles to a 46-bit word of the
 cycles after edge 1. It writes a word every second cycle and reads a word
 every second cycle, one cycle ahead of the write to the same row, so no row
 is read on the edge that rewrites it. Registers after the read make up the
-early read.
+early read. The word has no spare bit, so the mark of a misaligned cycle runs
+beside the delay line in a line of 64 registers.
 
 Tables
 ------
@@ -538,9 +548,11 @@ An update uses the sample *n* of pair *m*, its condition *c(n)*, the
 candidate that the trellis gave the pair, *q = b(2m-5)*,
 context *k(n)*, the set of its pair and the history *y(n-1)* to *y(n-T)*, all
 from the decisions and the delayed records. It is skipped when ``LMS_EN`` is
-0 as the pair reaches the LMS input, when any of the four cycles at the LMS
-input up to and including its own (pairs *m-3* to *m*, in cycles) held no
-valid pair, or when that cycle's slot was taken by a host table access. The
+0 after edge 65, which registers the pair at the LMS input, when any of the
+four cycles at the LMS input up to and including its own (pairs *m-3* to *m*,
+in cycles) held no valid pair or a pair read in a misaligned cycle, or when
+that cycle's slot was taken by a host table access. A pair read in a
+misaligned cycle still counts for the slot of the pairs after it. The
 update is a sign-sign LMS step on the entry *(p, mu, v)*:
 
 ::
@@ -552,7 +564,8 @@ update is a sign-sign LMS step on the entry *(p, mu, v)*:
            v - 1  if r(q)^2 < MEDIAN[v] and v > 0
            v      otherwise
 
-Reserved bits keep their values. The variance step holds *MEDIAN[v]* at the
+The step uses ``CAND_WEIGHT`` as it stands when the pair reaches the LMS
+input. Reserved bits keep their values. The variance step holds *MEDIAN[v]* at the
 median of *r^2*, which for a Gaussian residual is *0.455 sigma^2*.
 
 Updates take effect in order. The update of a pair registered on edge *t*
@@ -643,7 +656,10 @@ domain. No flip-flop has an asynchronous reset, because no ASAP7 scan
 flip-flop has one. A detector reset clears the path metrics, candidates,
 histories, the skew FIFO, the pipeline valid bits, the status bits and the
 configuration (``LMS_EN`` off, ``SET`` and ``CAND_WEIGHT`` 0). It leaves the
-table macros as they were. A fabric reset clears the bridge only.
+table macros as they were. A detector reset acts on the edge after the first
+one that samples ``det_rst_n`` low. A table write due on or before that edge
+completes, and later ones in flight are lost. A fabric reset clears the
+bridge only.
 
 Clock gates and scan
 --------------------
