@@ -297,8 +297,9 @@ clock nets their rule.
 Once the tree stands, the constraints are read again with the tree marked as
 built, so that every port delay counts from the flip-flop nearest the mean
 arrival. Setup repair then works on the worst 10% of the failing endpoints,
-and hold repair brings every path, shift paths through SI included, to 15 ps
-of slack at both corners. The figures below come from ``make clock-report``
+and hold repair brings every path, shift paths through SI and paths from
+``scan_enable`` against each clock included, to 15 ps of slack at both
+corners. The figures below come from ``make clock-report``
 and the stage's log, with parasitics estimated from placement. That run took
 an earlier placement, synthesized from RTL between commits 12a0f68 and
 965fc2d, before the add-compare-select was retimed, so the figures show how
@@ -403,7 +404,7 @@ unit, the register files as labelled boxes, the pins grouped by bus and the
 M5 to M7 routing in faint grey where no cell covers it.
 
 ``make handoff`` writes the views for chip integration into
-``build/handoff``:
+``build/handoff/base`` (``make eco-handoff`` into ``build/handoff/eco``):
 
 .. list-table::
    :header-rows: 1
@@ -416,16 +417,20 @@ M5 to M7 routing in faint grey where no cell covers it.
      - the abstract, from ``write_abstract_lef`` with the occupied layers
        blocked
    * - ``npd_detector_slow.lib``, ``npd_detector_fast.lib``
-     - timing models at SS and FF, each written in a session that loads only
-       its own corner, from the functional constraints without
+     - functional timing models at SS and FF, each written in a session that
+       loads only its own corner, from the functional constraints without
        ``set_driving_cell``
+   * - ``npd_detector_shift_slow.lib``, ``npd_detector_shift_fast.lib``
+     - shift-mode timing models written the same way from the shift
+       constraints, with the setup and hold arcs of ``scan_in`` and
+       ``scan_enable``
    * - ``npd_detector.v``
      - the routed netlist, without taps and fill
    * - ``npd_detector_slow.spef``, ``npd_detector_fast.spef``
      - the extracted parasitics, one extraction under both names
-   * - ``npd_detector.sdc``
-     - the functional constraints as the routed tree resolves them, with every
-       port delay on its reference pin at the mean clock arrival
+   * - ``npd_detector_func.sdc``, ``npd_detector_shift.sdc``
+     - the constraints of each mode as the routed tree resolves them, with
+       every port delay on its reference pin at the mean clock arrival
 
 A timing model written with both corners loaded takes the slow clock-to-output
 for the fast view too, which hides hold misses at the top. A driving cell in
