@@ -19,23 +19,21 @@ to the east, and the decoder bus crosses the east end from south to north.*
 
 ## Status
 
-Release 1.1. The design is **not signed off**: both revisions have items
-open in [signoff/pending](signoff/pending), each a fault of the sign-off
-command itself, with an own check standing in for it. Every own check of
-both revisions passes, each with its bad twin.
+Release 1.2 is being built. The RTL was changed after its freeze at commit
+b92e75f, in commit 99c0e06: a pair read while the skew FIFO's alignment is
+lost no longer adapts the tables, and `ahb_hreadyout` is high in fabric
+reset. The shift mode now times `scan_enable` and has its own Liberty
+views, and the ECO revision is judged on its own locked limits. Both
+revisions are being laid out again from that RTL in one `make signoff`.
+Until that run lands, every figure and verdict below is release 1.1's
+([record](runs/release.rst)), on the RTL before commit 99c0e06, and no
+layout of the current RTL is signed off.
 
-The figures below come from the release run ([record](runs/release.rst)):
-one `make signoff SIGNOFF_RECORD=--record` in a fresh clone with `build/`
-empty, at 8 threads, on the frozen RTL of commit b92e75f. It started at
-commit 2689f07 and was moved to commit 42b3270 before its closure stage,
-when the spacing check was corrected; no stage that had already run reads
-a file that differs between the two. It rebuilt the base and the ECO
-revision, wrote both revisions' hand-off views and the layout picture, and
-ran the sign-off command and every own check on both, in 5 h 26 min. Commits
-after 42b3270 add the spacing check's bad twin (`make
-check-gcell-edges-bad`, run by hand on the release run's database),
-reword a comment of `flow/gcell_edges.tcl`, and change documents and the
-pending reasons.
+Release 1.1 was one `make signoff SIGNOFF_RECORD=--record` in a fresh clone
+with `build/` empty, at 8 threads, on the RTL of commit b92e75f. It started
+at commit 2689f07 and was moved to commit 42b3270 before its closure stage,
+and it ran the sign-off command and every own check on both revisions in
+5 h 26 min.
 
 | revision | verdict | passed | open |
 |---|---|---|---|
@@ -54,10 +52,11 @@ pending reasons.
   check-register-cones`, stands in: it proves the next state of all 81
   residual, sum and carry registers of the LMS unit equal to the RTL in
   each revision's netlist ([record](runs/rtl_check.rst)).
-- ECO port entries (`tool:`): the locked 500 ps entries bind the sample and
-  decision ports ahead of the ECO's 650 ps ones. `make eco-port-report`
-  holds those ports to 650 ps instead, and the ECO configuration's fault
-  shows it failing on 500 ps constraints.
+- ECO port entries: release 1.1 listed them as a fault of the command.
+  The ECO configuration now includes the locked ECO limits, whose 650 ps
+  entries are the only ones for samples and decisions, so the command's
+  own sdc check judges them, and the ECO's fault that puts its constraints
+  back to 500 ps must fail that check.
 - Spacing faults across gcell edges: the base and the ECO revision both end
   with the whole-die check and its repair rounds. The check finds none on
   the base and, in the ECO, one real pair and then five more around the
@@ -66,8 +65,6 @@ pending reasons.
 - The ECO's repair now estimates the moved exit wires from the placement,
   where release 1.0 judged them with no wires, and buffers two of them
   (4 cells, against 2 in release 1.0).
-
-RTL freeze stands at commit b92e75f. No RTL change was made since.
 
 ## Targets and results
 
@@ -94,7 +91,7 @@ estimates.
 | port budgets | 500, 550, 600 ps and 2.0 ns | met | sign-off `sdc`, `slack` |
 | DRC, LVS | no class beyond a stock block's | none in 55 of 273 windows; LVS passes | sign-off `drc`, `lvs` |
 | RTL to final netlist | proved | 21 of 5,353 registers reported different (open, tool), turning at scan stitching; the own proof of those registers passes | sign-off `rtl`, `make check-register-cones`, `make rtl-scan-trial` |
-| cell count | plan 49,000 | 73,987 synthesized with `NUM_TAPS` = 1, the nearest; 78,211 placed | sign-off `size`, `placement` |
+| cell count | plan 49,000; sign-off allows 1.5 times (73,500) | 73,987 synthesized with `NUM_TAPS` = 1, the nearest; 78,211 placed | sign-off `size`, `placement` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off `coverage` |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written and read back, both revisions | `make handoff`, `make eco-handoff` |
@@ -161,8 +158,8 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make test` | what CI runs: the model's self-tests, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the FIFO flush unit bench, the flow through placement, the early sign-off run on the placed database and the floorplan check, each bad-input twin included |
 | `make synth`, `place`, `cts`, `groute`, `route`, `closure`, `gds` | the flow's stages, each saving its database under `build/flow/`; `closure` repairs the routed database if it must, runs the whole-die spacing check with up to five rounds of repair, and writes the final database |
 | `make signoff` | rebuilds both revisions to GDS, writes their hand-off views and the layout picture, runs `signoff run` whole on `signoff/npd_detector.toml` and `signoff/npd_detector_eco.toml` and then every own check of both (routed floorplan and layer check with the utilization after the clock tree, clock report, scan shift on the routed netlist, reset, hand-off read-back, the register-cone proof, each with its bad twin, and the spacing check's bad twin); takes hours |
-| `make handoff`, `eco-handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and SDC for each mode in `build/handoff/base` and `build/handoff/eco`, each read back by OpenROAD or OpenSTA |
-| `make eco`, `eco-gds` | the ECO revision on the base's final database, in `build/eco/` (the ECO script, the whole-die spacing check with up to five rounds of repair, each in a session of its own, and the finishing script), and its own checks `eco-check-final`, `eco-clock-report`, `eco-port-report`, `eco-check-scan`, `eco-check-register-cones` |
+| `make handoff`, `eco-handoff` | GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF for each corner and SDC for each mode in `build/handoff/base` and `build/handoff/eco`, each read back by OpenROAD or OpenSTA |
+| `make eco`, `eco-gds` | the ECO revision on the base's final database, in `build/eco/` (the ECO script, the whole-die spacing check with up to five rounds of repair, each in a session of its own, and the finishing script), and its own checks `eco-check-final`, `eco-clock-report`, `eco-check-scan`, `eco-check-register-cones` |
 | `make check-register-cones` | the own proof that stands in for sign-off's RTL check on the LMS registers, on the base's hand-off netlist |
 | `make check-gcell-edges-bad` | the spacing check on a copy of the final database with one real end-of-line fault added, which it must find |
 | `make rtl-scan-trial` | sign-off's RTL and equivalence checks on the scan-stage netlist with the scan inputs of `TRIAL_FLOPS` connected, which reproduces the RTL check's fault on the smallest netlist found |
