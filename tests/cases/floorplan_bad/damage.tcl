@@ -53,7 +53,9 @@ set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [$tech findLayer M5] [expr {100 * $dbu}] [expr {40 * $dbu}] \
     [expr {100 * $dbu + 120}] [expr {60 * $dbu}] STRIPE
 
-# Die a tenth lower
+# Die and core a tenth lower
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + 9 * [$die dy] / 10}]]
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 9 * [$core dy] / 10}]]
 
 write_db $::env(FLOW_DIR)/floorplan_bad.odb
