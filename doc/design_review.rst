@@ -100,10 +100,14 @@ need a flow stage that has not run yet.
        judge the ECO variant, and an ECO that never tightened its SDC would
        pass.
      - serious
-     - The ECO variant places its own 650 ps entries ahead of the locked
-       ones.
-     - Waits for the ECO: a ``[[fault]]`` that puts the ECO constraints back
-       to 500 ps must fail the sdc check of the ``eco`` variant.
+     - The ECO revision's configuration includes locked limits of its own,
+       whose only sample and decision entries are the 650 ps ones, in place
+       of the base limits. The include order gives no way to put an entry
+       ahead of a locked one.
+     - The ECO configuration's ``[[fault]]`` that puts the ECO constraints
+       back to 500 ps fails the sdc check's ``input_delay/func`` item
+       (samples at [0, 0.5] ns against at least 0.65) in the release 1.2
+       sign-off run of the ECO revision.
    * - DR-09
      - 5,000 flip-flops within 10 ps of the mean and gated decoder-bus
        branches 65 ps late give 75 ps of skew, but port registers are held

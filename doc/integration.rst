@@ -40,8 +40,9 @@ macros, clock tree and every pin but the decoder bus exit.
 
 Choose the ECO revision once the neighbors have agreed to its pin move and
 the top level needs the longer budgets, and the base revision otherwise.
-Both are built from the same frozen RTL, and the ECO revision differs from
-the base by two buffers on the exit wires (:doc:`../runs/eco`).
+Both are built from the same RTL. The ECO revision moves the 145 exit pins
+and routes their wires again, and in the release 1.2 run it changed no
+cell of the base (:doc:`../runs/release_1_2`).
 
 Port timing
 -----------
@@ -103,12 +104,10 @@ chip level uses those views with these budgets outside the block:
 Clock latency
 -------------
 
-The top level balances its own flip-flops against these arrivals. They are
-from the sign-off run of the base revision in the closure run, with
-extracted parasitics, and are the same in the ECO revision, whose tree is
-unchanged. On the release run's database the figures at SS and FF are within
-1.2 ps of these (a mean of 300 ps at SS, port registers from -8.1 to
-+9.3 ps).
+The top level balances its own flip-flops against these arrivals. They come
+from the release 1.2 run's clock report on the base revision's routed
+database, with extracted parasitics, and are the same in the ECO revision,
+whose tree is unchanged. Sign-off's mean at TT is from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -117,22 +116,22 @@ unchanged. On the release run's database the figures at SS and FF are within
      - SS
      - TT
      - FF
-   * - ``det_clk``, mean at the port registers
-     - 301 ps
-     - 218 ps
-     - 174 ps
+   * - ``det_clk``, mean over the flip-flops
+     - 307 ps
+     - 225 ps
+     - 181 ps
    * - ``det_clk``, port registers against that mean
-     - -8.7 to +9.4 ps
+     - -3.8 to +9.3 ps
      - not measured
-     - -5.3 to +7.7 ps
-   * - ``det_clk``, register-file clock pins against the mean of all sinks
-     - -22.3 to +11.3 ps
+     - -1.3 to +8.7 ps
+   * - ``det_clk``, register-file clock pins against that mean
+     - -21.7 to +16.4 ps
      - not measured
-     - -14.3 to +6.9 ps
-   * - ``fab_clk``, mean at the port registers
-     - 87 ps
-     - 63 ps
-     - 50 ps
+     - -13.8 to +11.1 ps
+   * - ``fab_clk``, mean over the flip-flops
+     - 84 ps
+     - 61 ps
+     - 48 ps
 
 Equalizer target
 ----------------

@@ -146,3 +146,21 @@ includes the 2,537 um² of the register files, except in the sizing row.
      - 0
      - 0 from the router after four rounds of spacing repair; none in sign-off's routing check or in 55 DRC windows
      - 13,037 plus two buffers
+   * - :doc:`release 1.2 <release_1_2>`, base, from a fresh clone
+     - 99c0e06
+     - detailed route, closure, whole sign-off run
+     - +7.7
+     - 0
+     - +8.8
+     - 0
+     - 0 from the router; none in sign-off's routing check or in 55 DRC windows
+     - 13,133
+   * - :doc:`release 1.2 <release_1_2>`, ECO revision
+     - 99c0e06
+     - ECO on the final database with two rounds of the spacing check, whole sign-off run
+     - +7.7
+     - 0
+     - +8.8
+     - 0
+     - 0 from the router after one round of spacing repair; none in sign-off's routing check or in 55 DRC windows
+     - 13,133

@@ -19,83 +19,92 @@ to the east, and the decoder bus crosses the east end from south to north.*
 
 ## Status
 
-Release 1.2 is being built. The RTL was changed after its freeze at commit
-b92e75f, in commit 99c0e06: a pair read while the skew FIFO's alignment is
-lost no longer adapts the tables, and `ahb_hreadyout` is high in fabric
-reset. The shift mode now times `scan_enable` and has its own Liberty
-views, and the ECO revision is judged on its own locked limits. Both
-revisions are being laid out again from that RTL in one `make signoff`.
-Until that run lands, every figure and verdict below is release 1.1's
-([record](runs/release.rst)), on the RTL before commit 99c0e06, and no
-layout of the current RTL is signed off.
+Release 1.2. The design is **not signed off**. Both revisions miss one
+target by a little: one flip-flop's clock pin has 63.96 ps of slew at TT
+against the limit of 60, which the flow does not measure and the release
+run showed for the first time. Besides that miss, both revisions have two
+items open in [signoff/pending](signoff/pending): the RTL check, a fault of
+the sign-off command with an own check standing in, and the locked crossing
+bound of 1.25 ns in shift mode, which this project believes misstates that
+mode.
 
-Release 1.1 was one `make signoff SIGNOFF_RECORD=--record` in a fresh clone
-with `build/` empty, at 8 threads, on the RTL of commit b92e75f. It started
-at commit 2689f07 and was moved to commit 42b3270 before its closure stage,
-and it ran the sign-off command and every own check on both revisions in
-5 h 26 min.
+The figures below come from the release run
+([record](runs/release_1_2.rst)): one `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone with `build/` empty, at 8
+threads, on the RTL of commit 99c0e06. It started at commit a6ffccf and was
+moved to commit b9cf069 while detailed routing ran. Between the two only
+the shift SDCs, the ECO configuration's fault, the pending list, the bench,
+the model, the test cases and documents changed, and no stage that had run
+by then reads any of them. It rebuilt both revisions, wrote their hand-off
+views and the layout picture, and ran the sign-off command on both in
+5 h 18 min. Its loop of own checks then began to rebuild the placement,
+because a new make saw the shift SDCs changed by the move, and it was
+stopped there. The same own checks were then run on the run's databases
+with every built file held (`make -o`), and every one passed except the floorplan check's bad twin, whose damage no longer reached its utilization fault on the new placement. The damage was mended after the run and, run by hand on the release placement, catches every fault. Later commits
+change documents, the pending list and that twin.
 
-| revision | verdict | passed | open |
+| revision | verdict | passed | failed or open |
 |---|---|---|---|
-| base (`signoff/npd_detector.toml`) | **SIGNOFF OPEN** | 27 checks, lock included | rtl (`tool:`) |
-| ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF OPEN** | 29 checks, lock, frozen, goals and faults included | rtl (`tool:`) |
+| base (`signoff/npd_detector.toml`) | **SIGNOFF FAIL** | 25 checks, lock included | clocks (slew at TT, listed since); rtl (`tool:`) and sdc (limit) open |
+| ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF FAIL** | 27 checks, lock, frozen, goals and faults included | the same |
 
-- rtl, both revisions (`tool:`): the command reports 21 LMS residual
-  registers as differing between the RTL and the final netlist. Its own
-  equivalence check proves the final netlist equal to the synthesized one,
-  which passes. The verdict turns when the scan chains are stitched: the
-  smallest netlist found, the scan-stage netlist with only the scan inputs
-  of 89 LMS flip-flops connected (`make rtl-scan-trial`), gets 12 registers
-  reported different, although a scan input changes nothing with
-  `scan_enable` at 0, where the check compares. More effort (`patience` 2
-  and 4) names the same registers. The own proof, `make
-  check-register-cones`, stands in: it proves the next state of all 81
-  residual, sum and carry registers of the LMS unit equal to the RTL in
-  each revision's netlist ([record](runs/rtl_check.rst)).
-- ECO port entries: release 1.1 listed them as a fault of the command.
-  The ECO configuration now includes the locked ECO limits, whose 650 ps
-  entries are the only ones for samples and decisions, so the command's
-  own sdc check judges them, and the ECO's fault that puts its constraints
-  back to 500 ps must fail that check.
-- Spacing faults across gcell edges: the base and the ECO revision both end
-  with the whole-die check and its repair rounds. The check finds none on
-  the base and, in the ECO, one real pair and then five more around the
-  rerouted net, all repaired by the fourth round
-  ([record](runs/eco.rst)).
-- The ECO's repair now estimates the moved exit wires from the placement,
-  where release 1.0 judged them with no wires, and buffers two of them
-  (4 cells, against 2 in release 1.0).
+- Clock-pin slew at TT: 63.96 ps against 60 ps on
+  `u_lms_adapt.g_variant[1].residual_value[11]`, one of 5,039 clock pins.
+  Its leaf buffer of the LMS pipeline's gated clock stands 68 um away, so
+  most of the net's load is wire. The flow neither measures nor repairs
+  clock-pin slew at TT. The repair needs a new run of both revisions, and
+  the run ended too late for one.
+- rtl, both revisions (`tool:`): the command reports 29 of 5,416 registers
+  of the LMS unit as differing between the RTL and the final netlist. Its
+  own equivalence check proves the final netlist equal to the synthesized
+  one. On the RTL before commit 99c0e06 the same kind of report was traced
+  to the stitching of the scan chains, which changes nothing with
+  `scan_enable` at 0 ([record](runs/rtl_check.rst)); those trials were not
+  repeated on this RTL. The own proof, `make check-register-cones`, stands
+  in: it proves the next state of every residual, sum and carry register of
+  the LMS unit equal to the RTL in each revision's netlist.
+- sdc, both revisions (limit): the shift mode now times `scan_enable`
+  against each shift clock. Its buffer tree takes about 1.6 ns at SS to the
+  far flip-flops, so its paths into the other clock's flip-flops can't meet
+  the functional crossing bound of 1.25 ns, and the shift SDCs bound them by
+  the 10 ns shift period. The locked `max_delay_ns` allows 1.25 ns in every
+  mode, which this project believes misstates the shift mode, whose faster
+  period is 10 ns.
+- The ECO configuration includes the locked ECO limits, so the command's
+  own sdc check judges the 650 ps sample and decision budgets, and the
+  fault that puts the ECO constraints back to 500 ps fails it.
 
 ## Targets and results
 
-Figures come from the release run of the base revision, except the ECO
-row. Figures at register-file pins rest on typical-only views, so they are
+Figures come from the release 1.2 run of the base revision, except the
+ECO row. Figures at register-file pins rest on typical-only views, so they are
 estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| detector clock, setup at SS | 1.25 ns, 35 ps uncertainty | +4.3 ps, both modes and every corner met | sign-off `slack` |
-| hold at FF | 8 ps uncertainty | +8.4 ps | sign-off `slack` |
+| detector clock, setup at SS | 1.25 ns, 35 ps uncertainty | +7.7 ps, both modes and every corner met (shift +940 ps) | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | +8.8 ps | sign-off `slack` |
 | throughput | 1,600 Mb/s | 1,600 Mb/s | bench run `workload` |
 | sample-to-decision latency | at most 42 cycles | 42 cycles | bench run `workload` |
 | decoder bus latency | exactly 2 cycles | 2 cycles | bench run `workload` |
-| outline | 1.6:1 at 52%, die 25,280 to 25,600 um² | 202.12 x 126.36 um (25,540 um², 1.600:1); 52.4% after the clock tree, 52.5% after routing | sign-off `goals`, `make check-final` |
-| pin edges, macro orientation, scan chains | as specified | all pass on the routed database, 8 chains, 4,975 flops | `make check-final` |
+| outline | 1.6:1 at 52%, die 25,280 to 25,600 um² | 202.12 x 126.36 um (25,540 um², 1.600:1); 52.8% after the clock tree, 52.9% after routing | sign-off `goals`, `make check-final` |
+| pin edges, macro orientation, scan chains | as specified | all pass on the routed database, 8 chains, 5,039 flops | `make check-final` |
 | scan shift | every chain | 8 chains shift on the routed netlist | `make check-scan SCAN_STAGE=final` |
-| Vt mix | SLVT at most 28% | 12.8% of the cells, fill left out | `make check-final` |
+| Vt mix | SLVT at most 28% | 12.9% of the cells, fill left out | `make check-final` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal above M7; supply straps on M8 and M9, the macro mesh on M5 and M6 inside the keep-outs | `make check-final`, sign-off `routing` |
-| skew on det_clk | 80 ps | 48.7 ps at SS, 36.7 ps at FF after routing; macro clock pins -21.2 to +11.6 ps, port registers -8.1 to +9.3 ps of the mean | `make clock-report` |
-| static IR drop | 2% per rail | 1.27% VDD, 1.30% VSS, with the register files at the workload's 5 to 6.4 mW each (more than the stated 2.0, 1.2 and 0.8 mW) | sign-off `ir` |
-| slew, capacitance | 0.32 ns, Liberty | no miss; worst slew 0.302 ns at SS | sign-off `electrical` |
+| skew on det_clk | 80 ps | 51.9 ps at SS, 39.8 ps at FF after routing; macro clock pins -21.7 to +16.4 ps, port registers -3.8 to +9.3 ps of the mean | `make clock-report` |
+| static IR drop | 2% per rail | 1.28% VDD, 1.31% VSS, with the register files at the workload's power (more than the stated 2.0, 1.2 and 0.8 mW) | sign-off `ir` |
+| slew, capacitance | 0.32 ns, Liberty | no miss; worst slew 0.283 ns at SS | sign-off `electrical` |
 | power | none | 89.0 mW on the workload | sign-off `power` |
+| clock-pin slew at TT | 60 ps | 63.96 ps on 1 of 5,039 pins (miss, listed) | sign-off `clocks` |
 | port budgets | 500, 550, 600 ps and 2.0 ns | met | sign-off `sdc`, `slack` |
 | DRC, LVS | no class beyond a stock block's | none in 55 of 273 windows; LVS passes | sign-off `drc`, `lvs` |
-| RTL to final netlist | proved | 21 of 5,353 registers reported different (open, tool), turning at scan stitching; the own proof of those registers passes | sign-off `rtl`, `make check-register-cones`, `make rtl-scan-trial` |
-| cell count | plan 49,000; sign-off allows 1.5 times (73,500) | 73,987 synthesized with `NUM_TAPS` = 1, the nearest; 78,211 placed | sign-off `size`, `placement` |
+| RTL to final netlist | proved | 29 of 5,416 registers reported different (open, tool); the own proof of those registers passes | sign-off `rtl`, `make check-register-cones` |
+| cell count | plan 49,000; sign-off allows 1.5 times (73,500) | 74,753 synthesized with `NUM_TAPS` = 1, the nearest, of which sign-off counts 70,744 (buffers and ties aside); 79,092 placed | sign-off `size`, `placement` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off `coverage` |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written and read back, both revisions | `make handoff`, `make eco-handoff` |
-| ECO (650 ps, decoder exit east) | both revisions pass | ECO: SIGNOFF OPEN, only rtl open (tool); 4 cells added, no clock cell changed, skew unchanged (48.7 ps at SS); exit +343.6 ps, samples +319.9 ps, decisions +366.3 ps at SS | [ECO record](runs/eco.rst) |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty for each mode, the shift views with setup and hold arcs on the scan ports; written and read back, both revisions | `make handoff`, `make eco-handoff` |
+| ECO (650 ps, decoder exit east) | both revisions pass | ECO: SIGNOFF FAIL on the same clock pin, rtl and sdc open as in the base; no cell changed, 145 exit wires routed again; exit +326.4 ps, samples +332.0 ps, decisions +398.0 ps at SS | [release record](runs/release_1_2.rst) |
 
 ## Known weaknesses
 
@@ -118,21 +127,27 @@ estimates.
   first master register file's read enable stuck high (idle reads only),
   the configuration registers' `state == IDLE` term of `accept` (it acts
   only with `fab_clk` above about 600 MHz), and the input alignment's
-  `line_filled` (redundant with the decided-valid gate).
+  `line_filled` (redundant with the decided-valid gate). Two mutants of the
+  misaligned mark, tried by hand, survive the bench too, and both are
+  equivalent: without the mark's overflow term (no pair reads the FIFO on
+  an overflow edge, and `ALIGN_LOST` marks every later one), and with the
+  window's history fed from the valid bits alone (after a flush the next
+  pair always underflows, so an aligned pair never follows a misaligned one
+  within three cycles without a gap).
 - The LMS unit reads its three rows of correction sums with a 2-bit step
   index, which never reaches 3. Synthesis warns of the unread fourth leg
   (six undriven wires) and ties it to 0. A copy of the RTL with the read
   written in range did not change the command's RTL verdict
-  ([record](runs/rtl_check.rst)), and the frozen RTL was kept.
+  ([record](runs/rtl_check.rst)), and the read was left as it is.
 - The register files' supply mesh lies on M5 and M6 inside the macros'
   keep-outs. The layer plan gives M8 and M9 to power and M1 to M7 to
   signals; this mesh is a local hookup of the macros' M4 bars to the M8
   straps, needed for the drop limit ([record](runs/ir_grid.rst)), and no
   signal loses a track outside the keep-outs.
-- Setup closes by 4.3 ps in the release run (6.7 ps in the closure run).
-  The ten worst paths are logic depth in the add-compare-select and the
-  best-state search, each also losing 26 to 66 ps to the clock tree
-  ([record](runs/closure.rst)).
+- Setup closes by 7.7 ps in the release 1.2 run (4.3 ps in release 1.1).
+  The worst paths are logic depth from the add-compare-select into the
+  best-state search, which in the closure run also lost 26 to 66 ps each
+  to the clock tree ([record](runs/closure.rst)).
 - The router can leave end-of-line and corner spacing faults between a net
   it routes and wires held fixed, which its own check does not see. Both
   revisions end with a check over the whole die on three coarse gcell grids
