@@ -3,7 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-# Both clocks shift at 100 MHz.
+# Both clocks shift at 100 MHz. The tester drives them from one shift clock,
+# in phase, so they are timed as related clocks of the same waveform.
 create_clock -name det_clk -period 10000 [get_ports det_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -45,17 +46,11 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[7]}]
 
 # Scan enable
 # scan_enable reaches the flops and clock gates of both clocks, so it gets a
-# budget against each, as the chains' ports have. Its paths from one clock's
-# budget into the other clock's flops are crossings, and they are bounded by
-# the shift period rather than the functional 1250 ps below, because the
-# signal holds one value through a whole shift and its buffer tree spans the
-# die.
+# budget against each, as the chains' ports have.
 set_input_delay {*}$det_outside -max 2000 [get_ports scan_enable]
 set_input_delay {*}$det_outside -min 0 [get_ports scan_enable]
 set_input_delay {*}$fab_outside -max 2000 -add_delay [get_ports scan_enable]
 set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_enable]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks det_clk] -through [get_ports scan_enable] -to [get_clocks fab_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_enable] -to [get_clocks det_clk]
 
 # det_clk interfaces
 # The functional budgets stay in place so that every port is timed in shift too.
@@ -77,9 +72,13 @@ set_output_delay {*}$fab_outside -max 2000 [get_ports {ahb_hreadyout ahb_hrdata[
 set_output_delay {*}$fab_outside -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 
 # Crossings
-# The clocks stay unrelated in shift. No chain crosses between them, and the
-# functional crossings keep the bound of one det_clk period with no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks det_clk]
+# With both clocks from the one shift clock, a path from one into the other,
+# the functional crossings and scan_enable's budget against the other clock
+# among them, is timed for setup at the 10 ns shift period. No chain crosses
+# between the clocks. Their trees are not balanced against each other, so a
+# hold check between them would judge the skew of two trees that the shift
+# clock's edge reaches apart; the synchronizers take the functional
+# crossings, and scan_enable keeps its hold check against the clock of each
+# flip-flop and clock gate that it reaches.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks det_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks det_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks det_clk] -to [get_clocks fab_clk]

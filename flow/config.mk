@@ -22,6 +22,9 @@ corner_libs = $(foreach vt,$(VT_TAGS), \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+# The clock tree and closure stages also load the typical corner, at which
+# the clock-pin slew limit applies.
+TYPICAL_LIBS := $(call corner_libs,TT)
 
 # Cells kept out of synthesis and repair
 # The x1p and xp sizes crowd the pins, DFFHQx4 has no scan twin, and the scan
@@ -77,6 +80,14 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(firstword $(VT_TAGS))
 MACRO_CLOCK_BUFFER := BUFx12_ASAP7_75t_$(firstword $(VT_TAGS))
 SETUP_REPAIR_PERCENT := 10
 HOLD_MARGIN_PS := 15
+
+# Clock-pin slew at the typical corner
+# Sign-off holds every register clock pin to 60 ps of slew at TT. The tree
+# and closure stages measure every clock pin at TT and give a leaf net with a
+# pin over the target a second driver near its far sinks; the target leaves
+# room for the difference between the flow's parasitics and sign-off's.
+CLOCK_SLEW_LIMIT_PS := 60
+CLOCK_SLEW_TARGET_PS := 54
 
 # Electrical repair
 # Repair aims this far inside the slew and capacitance limits, since the

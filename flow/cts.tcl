@@ -1,5 +1,7 @@
 # Clock trees, macro clock buffers and timing repair
+set ::typical_corner 1
 source flow/setup.tcl
+source flow/clock_slew.tcl
 load_design placed
 
 set block [ord::get_db_block]
@@ -167,6 +169,19 @@ global_connect
 
 detailed_placement
 
+# Clock-pin slew at TT
+# Rounds of splitting and legalizing until no clock pin is over the target.
+set round 0
+while {[llength [set over [report_clock_slew "cts slew round $round" $::env(CLOCK_SLEW_TARGET_PS)]]]} {
+    if {[incr round] > 4} {
+        error "cts: [llength $over] clock pins stay over $::env(CLOCK_SLEW_TARGET_PS) ps at TT after four rounds"
+    }
+    split_clock_nets $over
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Timing after the tree
 # The port budgets count from the mean clock arrival, which exists only now,
 # so the constraints are read again with the tree marked as built.
@@ -194,6 +209,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_setup_slow.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/cts_hold_fast.txt
 report_corner_slack cts
+if {[llength [report_clock_slew cts $::env(CLOCK_SLEW_TARGET_PS)]]} {
+    error "cts: clock pins over $::env(CLOCK_SLEW_TARGET_PS) ps at TT after timing repair"
+}
 report_design_area
 
 write_db $::env(FLOW_DIR)/cts.odb

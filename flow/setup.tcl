@@ -1,12 +1,23 @@
 # Timing views, wire models and checks shared by the OpenROAD stages
 set_thread_count $::env(THREADS)
 
-define_corners slow fast
+# A stage that sets ::typical_corner before sourcing this file also loads the
+# typical corner, for the clock-pin slew limit that applies there.
+set ::corners {slow fast}
+if {[info exists ::typical_corner]} {
+    lappend ::corners typical
+}
+define_corners {*}$::corners
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
 }
 foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
+}
+if {[info exists ::typical_corner]} {
+    foreach lib [concat $::env(TYPICAL_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner typical $lib
+    }
 }
 
 # Constraints
