@@ -179,7 +179,7 @@ high in an address phase. Only word transfers (``ahb_hsize`` = 2) to an
 aligned address in the map below are supported. Any other size, an unaligned
 address or an unmapped address gets a two-cycle ERROR response and has no
 effect. Detector-domain accesses hold ``ahb_hreadyout`` low while the
-handshake runs, for 4 or 5 ``fab_clk`` cycles for a register and 6 or 7 for
+handshake runs, for 4 to 6 ``fab_clk`` cycles for a register and 6 or 7 for
 a table entry at the rated clocks, longer just after a fabric reset.
 ``BRIDGE_STATUS`` is
 answered by the bridge with no wait state. Reads return 0 in reserved bits,

@@ -564,8 +564,7 @@ update is a sign-sign LMS step on the entry *(p, mu, v)*:
            v - 1  if r(q)^2 < MEDIAN[v] and v > 0
            v      otherwise
 
-The step uses ``CAND_WEIGHT`` as it stands when the pair reaches the LMS
-input. Reserved bits keep their values. The variance step holds *MEDIAN[v]* at the
+The step uses ``CAND_WEIGHT`` as it stands after edge 65. Reserved bits keep their values. The variance step holds *MEDIAN[v]* at the
 median of *r^2*, which for a Gaussian residual is *0.455 sigma^2*.
 
 Updates take effect in order. The update of a pair registered on edge *t*
