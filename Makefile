@@ -107,7 +107,7 @@ endef
 
 # Closure on the routed database, as a change of its own, then the spacing
 # rounds, give the final database
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/routed.odb flow/closure.tcl flow/closure_finish.tcl \
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/routed.odb flow/closure.tcl flow/closure_finish.tcl flow/clock_slew.tcl \
     $(SPACING_SCRIPTS) $(STAGE_INPUTS)
 	rm -rf $(FLOW_DIR)/closure
 	$(OPENROAD) -exit -no_init -log $(FLOW_DIR)/closure.log flow/closure.tcl

@@ -1,5 +1,7 @@
 # Fill, final database and timing of the ECO revision
+set ::typical_corner 1
 source flow/setup.tcl
+source flow/clock_slew.tcl
 source eco/common.tcl
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)
@@ -40,7 +42,7 @@ write_def $eco_dir/final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/final.spef
-foreach corner {slow fast} {
+foreach corner $::corners {
     read_spef -corner $corner $eco_dir/final.spef
 }
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_setup_slow.txt
@@ -48,3 +50,10 @@ report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -
 report_corner_slack "eco after"
 report_port_slack after
 report_design_area
+
+# Clock-pin slew at TT
+# The ECO keeps the base's tree, and its database may leave no clock pin over
+# the limit either.
+if {[llength [report_clock_slew "eco after" $::env(CLOCK_SLEW_LIMIT_PS)]]} {
+    error "eco: clock pins over $::env(CLOCK_SLEW_LIMIT_PS) ps at TT"
+}

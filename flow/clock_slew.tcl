@@ -151,6 +151,9 @@ proc split_clock_nets {over} {
         set buffer_name ${net_name}_far$index
         set new_net [odb::dbNet_create $block ${net_name}_far${index}_net]
         $new_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $new_net setNonDefaultRule [$net getNonDefaultRule]
+        }
         if {[string match BUF* [$master getName]]} {
             set input_net [[$driver_inst findITerm A] getNet]
             set buffer [odb::dbInst_create $block $master $buffer_name]

@@ -4,7 +4,9 @@
 # Otherwise they are repaired: cells that the repair leaves alone are locked
 # while the new and resized ones are legalized, so only their nets lose their
 # wires and are routed again.
+set ::typical_corner 1
 source flow/setup.tcl
+source flow/clock_slew.tcl
 set ::clock_tree_built 1
 load_design routed
 
@@ -12,10 +14,11 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-foreach corner {slow fast} {
+foreach corner $::corners {
     read_spef -corner $corner $::env(FLOW_DIR)/routed.spef
 }
 report_corner_slack "closure before repair"
+set clock_over [report_clock_slew "closure before repair" $::env(CLOCK_SLEW_TARGET_PS)]
 
 # Grid vias
 # The stacks from the macro mesh's M6 straps to the M8 straps were once laid
@@ -68,7 +71,8 @@ set misses [dict create \
     capacitance [sta::max_capacitance_violation_count] \
     setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0}] \
     hold [expr {[sta::worst_slack_scene [sta::find_scene slow] min] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0}] \
-    port_buffers 0]
+    port_buffers 0 \
+    clock_slew [llength $clock_over]]
 foreach port [$block getBTerms] {
     if {[$port getIoType] eq "OUTPUT" && [llength [[$port getNet] getITerms]] > 1} {
         dict incr misses port_buffers
@@ -117,7 +121,13 @@ foreach port [$block getBTerms] {
 global_connect
 
 # Repair
+# Clock nets with a pin over the slew target at TT get their second driver
+# first, so that the timing repairs see the new clock arrivals.
 global_route -start_incremental
+set clock_nets {}
+if {[llength $clock_over]} {
+    set clock_nets [split_clock_nets $clock_over]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN_PS)
@@ -153,6 +163,9 @@ foreach inst [$block getInsts] {
             dict set nets [$net getName] $net
         }
     }
+}
+foreach name $clock_nets {
+    dict set nets $name [$block findNet $name]
 }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {

@@ -3,7 +3,7 @@
 ECO_DIR := build/eco
 ECO_FLOW_SDC := eco/npd_detector_eco_flow.sdc
 ECO_FUNC_SDC := eco/npd_detector_eco_func.sdc
-ECO_INPUTS := eco/eco.tcl eco/common.tcl eco/eco_finish.tcl $(wildcard eco/*.sdc) $(SPACING_SCRIPTS) \
+ECO_INPUTS := eco/eco.tcl eco/common.tcl eco/eco_finish.tcl flow/clock_slew.tcl $(wildcard eco/*.sdc) $(SPACING_SCRIPTS) \
     flow/setup.tcl flow/config.mk
 
 .PHONY: eco eco-gds eco-handoff eco-clock-report eco-check-final eco-check-final-bad eco-check-scan eco-check-scan-bad \
