@@ -294,6 +294,19 @@ The tree is built without the builder's own routing rule, since timing
 repair after the tree can stop on it (ODB-0445). The routing stage gives the
 clock nets their rule.
 
+Sign-off holds every register clock pin to 60 ps of slew at TT, a corner at
+which the repairs do not work. The stage therefore loads the typical corner
+too (``flow/clock_slew.tcl``) and measures every clock pin of the
+flip-flops, clock gates and register files there, with the placement
+estimates. A leaf net with a pin over 54 ps gets a second driver beside its
+far sinks: a buffer of the leaf buffer's master on the leaf buffer's input
+net, so the moved sinks keep their depth, or behind a clock gate a BUFx12
+on the gate's output net. The sinks that move are those nearer the centroid
+of the pins over the target than the driver. Rounds of splitting and
+legalizing go on until no pin is over, and the stage stops if one is over
+after timing repair. The closure stage repeats the measure on the routed
+parasitics, and the final and ECO databases may have no pin over 60 ps.
+
 Once the tree stands, the constraints are read again with the tree marked as
 built, so that every port delay counts from the flip-flop nearest the mean
 arrival. Setup repair then works on the worst 10% of the failing endpoints,
@@ -377,8 +390,11 @@ each routing stage find nothing and no diodes are inserted.
 ``flow/closure.tcl`` (``make closure``) is the scripted change that gives the
 final database. It first counts what is left on the extracted parasitics of
 the routed design: slew and capacitance misses, setup and hold misses at
-either corner, and outputs that meet logic without a buffer. With nothing
+either corner, outputs that meet logic without a buffer, and clock pins over
+54 ps of slew at TT. With nothing
 left, the final database is the routed one, copied unchanged. Otherwise it
+first splits each clock net with a pin over that target as the tree stage
+does, then
 repairs slew and capacitance 10% inside their limits, setup, and hold with a
 5 ps margin for the difference between the flow's extraction and sign-off's.
 Cells that the repair leaves alone are locked while the new and resized ones

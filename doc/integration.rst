@@ -78,7 +78,11 @@ the budgets can grow a little further without a change to the block.
 Scan
 ----
 
-Both clocks shift at 100 MHz. The chip drives ``scan_enable`` high for the
+Both clocks shift at 100 MHz, and the chip must drive ``det_clk`` and
+``fab_clk`` from its one shift clock, in phase: both rise together at the
+block's pins. The shift SDC times them so, as related clocks of the same
+10 ns waveform, with setup checks between them at that period and no hold
+check between them. The chip drives ``scan_enable`` high for the
 whole shift and low for capture and functional use, and the functional
 views hold it at 0, so they carry no arcs on the scan ports. The shift mode
 has its own SDC and its own Liberty views at SS and FF, which carry the
