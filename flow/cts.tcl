@@ -170,11 +170,16 @@ global_connect
 detailed_placement
 
 # Clock-pin slew at TT
-# Rounds of splitting and legalizing until no clock pin is over the target.
+# The placement estimate reads clock-pin slew low. On the LMS leaf net that
+# reached a flip-flop 68 um away it read 50.4 ps, where sign-off read 63.96
+# on the routed net, 1.27 times as much. The tree stage therefore aims at the
+# target divided by 1.3. Rounds of splitting and legalizing go on until no
+# clock pin is over it.
+set cts_slew_target [format %.1f [expr {$::env(CLOCK_SLEW_TARGET_PS) / 1.3}]]
 set round 0
-while {[llength [set over [report_clock_slew "cts slew round $round" $::env(CLOCK_SLEW_TARGET_PS)]]]} {
+while {[llength [set over [report_clock_slew "cts slew round $round" $cts_slew_target]]]} {
     if {[incr round] > 4} {
-        error "cts: [llength $over] clock pins stay over $::env(CLOCK_SLEW_TARGET_PS) ps at TT after four rounds"
+        error "cts: [llength $over] clock pins stay over $cts_slew_target ps at TT after four rounds"
     }
     split_clock_nets $over
     global_connect
@@ -209,8 +214,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_setup_slow.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/cts_hold_fast.txt
 report_corner_slack cts
-if {[llength [report_clock_slew cts $::env(CLOCK_SLEW_TARGET_PS)]]} {
-    error "cts: clock pins over $::env(CLOCK_SLEW_TARGET_PS) ps at TT after timing repair"
+if {[llength [report_clock_slew cts $cts_slew_target]]} {
+    error "cts: clock pins over $cts_slew_target ps at TT after timing repair"
 }
 report_design_area
 
