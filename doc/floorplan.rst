@@ -298,10 +298,10 @@ Sign-off holds every register clock pin to 60 ps of slew at TT, a corner at
 which the repairs do not work. The stage therefore loads the typical corner
 too (``flow/clock_slew.tcl``) and measures every clock pin of the
 flip-flops, clock gates and register files there, with the placement
-estimates. These read low: on the LMS leaf net whose flip-flop 68 um away
-missed at sign-off in release 1.2, the estimate read 50.4 ps where sign-off
-read 63.96 on the routed net. The stage therefore aims at 54 ps divided by
-1.3, 41.5 ps. A leaf net with a pin over that gets a second driver beside its
+estimates. These read low: on an LMS leaf net with a flip-flop 68 um from
+its buffer, the estimate read 50.4 ps where sign-off read 63.96 on the
+routed net (:doc:`../runs/release_1_3`). The stage therefore aims at 54 ps
+divided by 1.3, 41.5 ps. A leaf net with a pin over that gets a second driver beside its
 far sinks: a buffer of the leaf buffer's master on the leaf buffer's input
 net, so the moved sinks keep their depth, or behind a clock gate a BUFx12
 on the gate's output net. The sinks that move are those nearer the centroid

@@ -41,8 +41,8 @@ macros, clock tree and every pin but the decoder bus exit.
 Choose the ECO revision once the neighbors have agreed to its pin move and
 the top level needs the longer budgets, and the base revision otherwise.
 Both are built from the same RTL. The ECO revision moves the 145 exit pins
-and routes their wires again, and in the release 1.2 run it changed no
-cell of the base (:doc:`../runs/release_1_2`).
+and routes their wires again, and in the release 1.3 run it changed no
+cell of the base (:doc:`../runs/release_1_3`).
 
 Port timing
 -----------
@@ -109,7 +109,7 @@ Clock latency
 -------------
 
 The top level balances its own flip-flops against these arrivals. They come
-from the release 1.2 run's clock report on the base revision's routed
+from the release 1.3 run's clock report on the base revision's routed
 database, with extracted parasitics, and are the same in the ECO revision,
 whose tree is unchanged. Sign-off's mean at TT is from the same run.
 
@@ -125,13 +125,13 @@ whose tree is unchanged. Sign-off's mean at TT is from the same run.
      - 225 ps
      - 181 ps
    * - ``det_clk``, port registers against that mean
-     - -3.8 to +9.3 ps
+     - -4.0 to +8.6 ps
      - not measured
-     - -1.3 to +8.7 ps
+     - -1.4 to +8.2 ps
    * - ``det_clk``, register-file clock pins against that mean
-     - -21.7 to +16.4 ps
+     - -21.9 to +16.3 ps
      - not measured
-     - -13.8 to +11.1 ps
+     - -14.0 to +11.1 ps
    * - ``fab_clk``, mean over the flip-flops
      - 84 ps
      - 61 ps

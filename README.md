@@ -19,92 +19,81 @@ to the east, and the decoder bus crosses the east end from south to north.*
 
 ## Status
 
-Release 1.2. The design is **not signed off**. Both revisions miss one
-target by a little: one flip-flop's clock pin has 63.96 ps of slew at TT
-against the limit of 60, which the flow does not measure and the release
-run showed for the first time. Besides that miss, both revisions have two
-items open in [signoff/pending](signoff/pending): the RTL check, a fault of
-the sign-off command with an own check standing in, and the locked crossing
-bound of 1.25 ns in shift mode, which this project believes misstates that
-mode.
+Release 1.3. The design is **not signed off**: both revisions read
+SIGNOFF OPEN, with every check passed but one, the RTL check, which is
+open in [signoff/pending](signoff/pending) as a fault of the sign-off
+command, with an own proof standing in. Every other target in the table
+below is met.
 
 The figures below come from the release run
-([record](runs/release_1_2.rst)): one `make signoff
+([record](runs/release_1_3.rst)): `make place` and then `make signoff
 SIGNOFF_RECORD=--record` in a fresh clone with `build/` empty, at 8
-threads, on the RTL of commit 99c0e06. It started at commit a6ffccf and was
-moved to commit b9cf069 while detailed routing ran. Between the two only
-the shift SDCs, the ECO configuration's fault, the pending list, the bench,
-the model, the test cases and documents changed, and no stage that had run
-by then reads any of them. It rebuilt both revisions, wrote their hand-off
-views and the layout picture, and ran the sign-off command on both in
-5 h 18 min. Its loop of own checks then began to rebuild the placement,
-because a new make saw the shift SDCs changed by the move, and it was
-stopped there. The same own checks were then run on the run's databases
-with every built file held (`make -o`), and every one passed except the floorplan check's bad twin, whose damage no longer reached its utilization fault on the new placement. The damage was mended after the run and, run by hand on the release placement, catches every fault. Later commits
-change documents, the pending list and that twin.
+threads, on the RTL of commit 99c0e06. `make signoff` was started at
+commit 45620d7, stopped in global route when the clock tree stage was
+given a tighter target for its placement estimates, and started again from
+the clock tree at commit 8eae703, which holds every file that the run
+read. It rebuilt both revisions, wrote their hand-off views and the layout
+picture, ran the sign-off command on both and then every own check, which
+all passed. Later commits change documents, the pending list's text and the
+recorded figures.
 
-| revision | verdict | passed | failed or open |
+| revision | verdict | passed | open |
 |---|---|---|---|
-| base (`signoff/npd_detector.toml`) | **SIGNOFF FAIL** | 25 checks, lock included | clocks (slew at TT, listed since); rtl (`tool:`) and sdc (limit) open |
-| ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF FAIL** | 27 checks, lock, frozen, goals and faults included | the same |
+| base (`signoff/npd_detector.toml`) | **SIGNOFF OPEN** | 27 checks, lock, clocks and sdc included | rtl (`tool:`) |
+| ECO (`signoff/npd_detector_eco.toml`) | **SIGNOFF OPEN** | 29 checks, lock, frozen, goals and faults included | rtl (`tool:`) |
 
-- Clock-pin slew at TT: 63.96 ps against 60 ps on
-  `u_lms_adapt.g_variant[1].residual_value[11]`, one of 5,039 clock pins.
-  Its leaf buffer of the LMS pipeline's gated clock stands 68 um away, so
-  most of the net's load is wire. The flow neither measures nor repairs
-  clock-pin slew at TT. The repair needs a new run of both revisions, and
-  the run ended too late for one.
 - rtl, both revisions (`tool:`): the command reports 29 of 5,416 registers
-  of the LMS unit as differing between the RTL and the final netlist. Its
-  own equivalence check proves the final netlist equal to the synthesized
-  one. On the RTL before commit 99c0e06 the same kind of report was traced
-  to the stitching of the scan chains, which changes nothing with
-  `scan_enable` at 0 ([record](runs/rtl_check.rst)); those trials were not
-  repeated on this RTL. The own proof, `make check-register-cones`, stands
-  in: it proves the next state of every residual, sum and carry register of
-  the LMS unit equal to the RTL in each revision's netlist.
-- sdc, both revisions (limit): the shift mode now times `scan_enable`
-  against each shift clock. Its buffer tree takes about 1.6 ns at SS to the
-  far flip-flops, so its paths into the other clock's flip-flops can't meet
-  the functional crossing bound of 1.25 ns, and the shift SDCs bound them by
-  the 10 ns shift period. The locked `max_delay_ns` allows 1.25 ns in every
-  mode, which this project believes misstates the shift mode, whose faster
-  period is 10 ns.
+  of the LMS unit as differing between the RTL and the final netlist: 23
+  bits of two residual registers, six sum and carry bits that it leaves
+  unmatched, and two RTL registers with no partner, one of them a bit that
+  is 1 on every cycle and that synthesis replaces by its constant. Its own
+  equivalence check proves the final netlist equal to the synthesized one,
+  and the same check on the netlist before scan stitching reports 28, so
+  the stitching is not the cause on this RTL. The own proof, `make
+  check-register-cones`, stands in: it proves the next state of every
+  residual, sum and carry register of the LMS unit equal to the RTL in each
+  revision's netlist.
+- Clock-pin slew at TT is measured by the tree, closure and finishing
+  stages, which split a leaf net with a pin over target. The worst pin
+  reads 31.8 ps against 60.
+- The shift SDCs time both clocks as one in-phase shift clock, and no
+  `set_max_delay` exceeds the locked 1.25 ns. The integration notes'
+  Scan section states how the chip must drive the shift clocks.
 - The ECO configuration includes the locked ECO limits, so the command's
   own sdc check judges the 650 ps sample and decision budgets, and the
   fault that puts the ECO constraints back to 500 ps fails it.
 
 ## Targets and results
 
-Figures come from the release 1.2 run of the base revision, except the
+Figures come from the release 1.3 run of the base revision, except the
 ECO row. Figures at register-file pins rest on typical-only views, so they are
 estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| detector clock, setup at SS | 1.25 ns, 35 ps uncertainty | +7.7 ps, both modes and every corner met (shift +940 ps) | sign-off `slack` |
-| hold at FF | 8 ps uncertainty | +8.8 ps | sign-off `slack` |
+| detector clock, setup at SS | 1.25 ns, 35 ps uncertainty | +4.3 ps, both modes and every corner met (shift +5.80 ns) | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | +8.5 ps | sign-off `slack` |
 | throughput | 1,600 Mb/s | 1,600 Mb/s | bench run `workload` |
 | sample-to-decision latency | at most 42 cycles | 42 cycles | bench run `workload` |
 | decoder bus latency | exactly 2 cycles | 2 cycles | bench run `workload` |
 | outline | 1.6:1 at 52%, die 25,280 to 25,600 um² | 202.12 x 126.36 um (25,540 um², 1.600:1); 52.8% after the clock tree, 52.9% after routing | sign-off `goals`, `make check-final` |
 | pin edges, macro orientation, scan chains | as specified | all pass on the routed database, 8 chains, 5,039 flops | `make check-final` |
 | scan shift | every chain | 8 chains shift on the routed netlist | `make check-scan SCAN_STAGE=final` |
-| Vt mix | SLVT at most 28% | 12.9% of the cells, fill left out | `make check-final` |
+| Vt mix | SLVT at most 28% | 12.8% of the cells, fill left out | `make check-final` |
 | layers | M1 to M7 signals, M8 and M9 power | no signal above M7; supply straps on M8 and M9, the macro mesh on M5 and M6 inside the keep-outs | `make check-final`, sign-off `routing` |
-| skew on det_clk | 80 ps | 51.9 ps at SS, 39.8 ps at FF after routing; macro clock pins -21.7 to +16.4 ps, port registers -3.8 to +9.3 ps of the mean | `make clock-report` |
+| skew on det_clk | 80 ps | 52.2 ps at SS, 39.8 ps at FF after routing; macro clock pins -21.9 to +16.3 ps, port registers -4.0 to +8.6 ps of the mean | `make clock-report` |
 | static IR drop | 2% per rail | 1.28% VDD, 1.31% VSS, with the register files at the workload's power (more than the stated 2.0, 1.2 and 0.8 mW) | sign-off `ir` |
-| slew, capacitance | 0.32 ns, Liberty | no miss; worst slew 0.283 ns at SS | sign-off `electrical` |
+| slew, capacitance | 0.32 ns, Liberty | no miss; worst slew 0.284 ns at SS | sign-off `electrical` |
 | power | none | 89.0 mW on the workload | sign-off `power` |
-| clock-pin slew at TT | 60 ps | 63.96 ps on 1 of 5,039 pins (miss, listed) | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | 31.8 ps at the worst of 5,039 pins | sign-off `clocks` |
 | port budgets | 500, 550, 600 ps and 2.0 ns | met | sign-off `sdc`, `slack` |
 | DRC, LVS | no class beyond a stock block's | none in 55 of 273 windows; LVS passes | sign-off `drc`, `lvs` |
 | RTL to final netlist | proved | 29 of 5,416 registers reported different (open, tool); the own proof of those registers passes | sign-off `rtl`, `make check-register-cones` |
-| cell count | plan 49,000; sign-off allows 1.5 times (73,500) | 74,753 synthesized with `NUM_TAPS` = 1, the nearest, of which sign-off counts 70,744 (buffers and ties aside); 79,092 placed | sign-off `size`, `placement` |
+| cell count | plan 49,000; sign-off allows 1.5 times (73,500) | 74,753 synthesized with `NUM_TAPS` = 1, the nearest, of which sign-off counts 70,744 (buffers and ties aside); 79,095 placed | sign-off `size`, `placement` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off `coverage` |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | Liberty for each mode, the shift views with setup and hold arcs on the scan ports; written and read back, both revisions | `make handoff`, `make eco-handoff` |
-| ECO (650 ps, decoder exit east) | both revisions pass | ECO: SIGNOFF FAIL on the same clock pin, rtl and sdc open as in the base; no cell changed, 145 exit wires routed again; exit +326.4 ps, samples +332.0 ps, decisions +398.0 ps at SS | [release record](runs/release_1_2.rst) |
+| ECO (650 ps, decoder exit east) | both revisions pass | ECO: SIGNOFF OPEN on rtl as in the base, every other check passed; no cell changed, 145 exit wires routed again; exit +325.7 ps, samples +330.6 ps, decisions +399.7 ps at SS | [release record](runs/release_1_3.rst) |
 
 ## Known weaknesses
 
@@ -119,7 +108,8 @@ estimates.
   by a whole LSB and the fields walk around the fit
   ([study](runs/lms_adaptation.rst)). A rule with a fraction per field in
   the entry's reserved bits brings it to 0 on the model and has a first
-  implementation as a patch (`eco/adapt`), but the review of its plan found
+  implementation as a patch (`eco/adapt`, which applies to commit 415bc48
+  and is outside the build and CI), but the review of its plan found
   nine open points, the first that firmware loading the reserved bits clear
   would start every field low, so it is not built.
 - Three mutants survive, and no port sequence within the specified clocks
@@ -144,7 +134,7 @@ estimates.
   signals; this mesh is a local hookup of the macros' M4 bars to the M8
   straps, needed for the drop limit ([record](runs/ir_grid.rst)), and no
   signal loses a track outside the keep-outs.
-- Setup closes by 7.7 ps in the release 1.2 run (4.3 ps in release 1.1).
+- Setup closes by 4.3 ps in the release 1.3 run.
   The worst paths are logic depth from the add-compare-select into the
   best-state search, which in the closure run also lost 26 to 66 ps each
   to the clock tree ([record](runs/closure.rst)).
@@ -171,13 +161,13 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: the model's self-tests, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the FIFO flush unit bench, the flow through placement, the early sign-off run on the placed database and the floorplan check, each bad-input twin included |
-| `make synth`, `place`, `cts`, `groute`, `route`, `closure`, `gds` | the flow's stages, each saving its database under `build/flow/`; `closure` repairs the routed database if it must, runs the whole-die spacing check with up to five rounds of repair, and writes the final database |
+| `make synth`, `place`, `cts`, `groute`, `route`, `closure`, `gds` | the flow's stages, each saving its database under `build/flow/`; `cts` and `closure` measure every clock pin's slew at TT and split a leaf net with a pin over target; `closure` repairs the routed database if it must, runs the whole-die spacing check with up to five rounds of repair, and writes the final database |
 | `make signoff` | rebuilds both revisions to GDS, writes their hand-off views and the layout picture, runs `signoff run` whole on `signoff/npd_detector.toml` and `signoff/npd_detector_eco.toml` and then every own check of both (routed floorplan and layer check with the utilization after the clock tree, clock report, scan shift on the routed netlist, reset, hand-off read-back, the register-cone proof, each with its bad twin, and the spacing check's bad twin); takes hours |
 | `make handoff`, `eco-handoff` | GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF for each corner and SDC for each mode in `build/handoff/base` and `build/handoff/eco`, each read back by OpenROAD or OpenSTA |
 | `make eco`, `eco-gds` | the ECO revision on the base's final database, in `build/eco/` (the ECO script, the whole-die spacing check with up to five rounds of repair, each in a session of its own, and the finishing script), and its own checks `eco-check-final`, `eco-clock-report`, `eco-check-scan`, `eco-check-register-cones` |
 | `make check-register-cones` | the own proof that stands in for sign-off's RTL check on the LMS registers, on the base's hand-off netlist |
 | `make check-gcell-edges-bad` | the spacing check on a copy of the final database with one real end-of-line fault added, which it must find |
-| `make rtl-scan-trial` | sign-off's RTL and equivalence checks on the scan-stage netlist with the scan inputs of `TRIAL_FLOPS` connected, which reproduces the RTL check's fault on the smallest netlist found |
+| `make rtl-scan-trial` | sign-off's RTL and equivalence checks on the scan-stage netlist with the scan inputs of `TRIAL_FLOPS` connected, the trial that traced the RTL check's report on the RTL before commit 99c0e06 to the scan stitching ([record](runs/rtl_check.rst)) |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 `build/` is scratch space and is never committed. Stages rerun when their
