@@ -104,6 +104,25 @@ database the worst pin reads 31.8 ps, 1.19 times its estimate, so the
 closure stage had no clock net to split. Sign-off's clocks check passes in
 both revisions.
 
+The closure's split had nothing to do in the run, so it was tried once on a
+copy of the run's routed database, with ``CLOCK_SLEW_TARGET_PS`` lowered to
+30 ps and 4 threads (``make openroad-script SCRIPT=flow/closure.tcl``, then
+``flow/closure_finish.tcl`` on its database, with no spacing rounds between).
+It split one leaf net with two pins over 30 ps, repaired the four slew
+misses, routed 12 nets again (105, 3 and 2 markers, then none) and read the
+worst pin at 24.9 ps on the extracted result, with setup +4.4 ps at SS and
+hold +7.7 ps at FF in the flow's own timing:
+
+.. code-block:: text
+
+   closure before repair: clock-pin slew at TT worst 31.8 ps at u_lms_adapt.host_rdata\[7\]$_DFFE_PP_/CLK, 2 pins over 30 ps
+   clock slew: clknet_leaf_35_u_lms_adapt.pipe_clk split, 2 of its sinks moved to clknet_leaf_35_u_lms_adapt.pipe_clk_far0 (BUFx8_ASAP7_75t_L) beside them
+   closure: 6 cells added or resized
+   closure: 12 nets routed again
+   final: clock-pin slew at TT worst 24.9 ps at u_bm_array.copy_history\[57\]$_SDFF_PP0_/CLK, 0 pins over 60 ps
+
+Nothing of that trial is part of the release.
+
 Base flow
 ---------
 

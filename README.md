@@ -134,6 +134,17 @@ estimates.
   signals; this mesh is a local hookup of the macros' M4 bars to the M8
   straps, needed for the drop limit ([record](runs/ir_grid.rst)), and no
   signal loses a track outside the keep-outs.
+- The clock tree stage's factor of 1.3 between its slew estimate and
+  sign-off's figure rests on one net. A clock pin that the estimate
+  misjudges by more is left to the closure stage, which splits its net on
+  the routed database. The release 1.3 closure found no pin over its
+  target, so that path has run only in a trial with the target lowered to
+  30 ps on the release database ([record](runs/release_1_3.rst)).
+- Every flow stage counts every SDC under `constraints/` among its inputs,
+  the shift SDC included, which no flow stage reads. A change to the shift
+  SDC alone therefore rebuilds the whole flow, and a clone moved to such a
+  change in the middle of `make signoff` starts its loop of own checks by
+  rebuilding the placement.
 - Setup closes by 4.3 ps in the release 1.3 run.
   The worst paths are logic depth from the add-compare-select into the
   best-state search, which in the closure run also lost 26 to 66 ps each
