@@ -27,7 +27,8 @@ placement reads any file those commits change. Then:
    make signoff SIGNOFF_RECORD=--record
 
 The first clock tree stage of that command, at commit 45620d7, aimed the
-placement estimate at the 54 ps target, and read 50.3 ps on the pin that
+placement estimate at the 54 ps target, and read 50.3 ps (50.4 after
+timing repair) on the pin that
 sign-off had read at 63.96 ps in release 1.2. The placement was the same as
 release 1.2's, so the same net gave both figures, and the estimate is 1.27
 times low there. The command was stopped at 20:51 UTC in global route, the
