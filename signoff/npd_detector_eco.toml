@@ -126,6 +126,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
+# LMS registers that synthesis removes. Sign-off's RTL check compares what
+# these two arrays feed by its random runs, not by proof.
+[[retimed]]
+registers = ["u_lms_adapt.base_e66", "u_lms_adapt.correction_carry_e67"]
+reason = "synthesis replaces base_e66[4], which is 1 on every cycle, by that constant, and merges correction_carry_e67[2][39] into correction_carry_e67[0][5], whose next state is the same"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
