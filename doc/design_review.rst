@@ -106,7 +106,7 @@ need a flow stage that has not run yet.
        ahead of a locked one.
      - The ECO configuration's ``[[fault]]`` that puts the ECO constraints
        back to 500 ps fails the sdc check's ``input_delay/func`` item
-       (samples at [0, 0.5] ns against at least 0.65) in the release 1.3
+       (samples at [0, 0.5] ns against at least 0.65) in the release 1.4
        sign-off run of the ECO revision.
    * - DR-09
      - 5,000 flip-flops within 10 ps of the mean and gated decoder-bus
@@ -145,9 +145,9 @@ need a flow stage that has not run yet.
        macro inputs included. Clock slew is judged by sign-off's clocks
        check (:doc:`../runs/first_full_pass`). The tree, closure and
        finishing stages measure every clock pin at TT and split a leaf net
-       with a pin over target; in the release 1.3 run the worst pin reads
+       with a pin over target; in the release 1.4 run the worst pin reads
        31.8 ps at TT and the clocks check passes in both revisions
-       (:doc:`../runs/release_1_3`).
+       (:doc:`../runs/release_1_4`).
    * - DR-12
      - 1,528 macro input pins short of hold at FF, plus shift-mode hold,
        add 3,000 to 9,000 cells after synthesis and push utilization past

@@ -41,8 +41,8 @@ macros, clock tree and every pin but the decoder bus exit.
 Choose the ECO revision once the neighbors have agreed to its pin move and
 the top level needs the longer budgets, and the base revision otherwise.
 Both are built from the same RTL. The ECO revision moves the 145 exit pins
-and routes their wires again, and in the release 1.3 run it changed no
-cell of the base (:doc:`../runs/release_1_3`).
+and routes their wires again, and in the release 1.4 run it changed no
+cell of the base (:doc:`../runs/release_1_4`).
 
 Port timing
 -----------
@@ -109,7 +109,7 @@ Clock latency
 -------------
 
 The top level balances its own flip-flops against these arrivals. They come
-from the release 1.3 run's clock report on the base revision's routed
+from the release 1.4 run's clock report on the base revision's routed
 database, with extracted parasitics, and are the same in the ECO revision,
 whose tree is unchanged. Sign-off's mean at TT is from the same run.
 
@@ -177,10 +177,10 @@ Supply enters on M9 where the block's straps meet its north and south
 edges, one point for each strap end, as an abutting chip grid would feed it
 (``[power]`` in ``signoff/npd_detector.toml`` lists the points). The M9
 straps are 1.6 um wide, one of each net every 4.32 um. Sign-off puts the
-workload's power at 89.0 mW in the release run, 68 mW of it in the register files, whose
+workload's power at 89.0 mW in the release 1.4 run, 68 mW of it in the register files, whose
 typical-only views give each about 5 to 6.4 mW, more than the 2.0 mW for each
 64x64, 1.2 mW for each 128x64 and 0.8 mW for the delay line that the
 requirements state. At that power the static drop inside the block is
-8.9 mV on VDD and 9.1 mV on VSS (1.27% and 1.30% of 0.7 V), against its 2%
+9.0 mV on VDD and 9.2 mV on VSS (1.28% and 1.31% of 0.7 V), against its 2%
 per rail, so with the stated macro powers it would be lower. The chip's own
 grid drop up to the feed points adds to this.

@@ -222,14 +222,17 @@ files, so a rewrite of those lines stops ``check-unit-bad`` until
 Register cones
 ~~~~~~~~~~~~~~
 
-Sign-off's RTL check reports 21 LMS residual registers as different in the
-final netlist, which its own equivalence check contradicts. The verdict
-turns when the scan inputs of the LMS unit's flip-flops are stitched, which
-changes no function with ``scan_enable`` at 0 (:doc:`../runs/rtl_check`). ``check-register-cones`` stands in for it. For
-each chosen register it proves that the next state in the hand-off netlist is
-the same function as in the RTL. The default list is every bit of
+Sign-off's RTL check pairs the RTL's registers with the netlist's by name.
+Synthesis removes two LMS registers: ``base_e66[4]``, which is 1 on every
+cycle, becomes that constant, and ``correction_carry_e67[2][39]``, whose next
+state equals that of ``correction_carry_e67[0][5]``, is merged into it. The
+sign-off configurations list the two arrays as moved by synthesis, so the
+check compares what they feed by its random runs, not by proof.
+``check-register-cones`` proves those registers. For each chosen register it
+proves that the next state in the hand-off netlist is the same function as
+in the RTL. The default list is every bit of
 ``u_lms_adapt.g_variant[*].residual_value``, ``sum_e67`` and ``carry_e67``
-(81 registers), which covers both sets that the command has named.
+(81 registers), the registers that read the two arrays.
 
 Yosys flattens both sides to single-bit gates. The RTL is read as synthesis
 reads it, and the netlist with each cell's function from the slow-corner
@@ -250,6 +253,6 @@ XOR2 and passes only when that register is reported as different.
 
 The check looks at one clock step and assumes that paired registers already
 agree, so it says nothing of registers outside the list, of reset values,
-clocks, clock gates, scan shift or the macros. In the release run all 81
+clocks, clock gates, scan shift or the macros. In the release 1.4 run all 81
 registers are proved in both revisions' hand-off netlists.
 

@@ -1,7 +1,8 @@
 # Sign-off's RTL and equivalence checks on the scan-stage netlist with the
 # scan inputs of TRIAL_FLOPS connected in the chain order of global placement.
-# This reproduces the RTL check's fault of the command on the smallest
-# netlist found (runs/rtl_check.rst), and prints both checks' verdicts.
+# It prints both checks' verdicts. The sign-off configuration that it copies
+# lists the LMS arrays that synthesis removes registers from; the trial's
+# earlier results, from before that entry, are in runs/rtl_check.rst.
 
 TRIAL_FLOPS ?= u_lms_adapt.correction_*
 TRIAL_EXCEPT ?=

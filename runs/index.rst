@@ -182,3 +182,21 @@ includes the 2,537 um² of the register files, except in the sizing row.
      - 0
      - 0 from the router after one round of spacing repair; none in sign-off's routing check or in 55 DRC windows
      - 13,134
+   * - :doc:`release 1.4 <release_1_4>`, base, from a fresh clone
+     - 99c0e06
+     - synthesis to GDS, whole sign-off run with the RTL check told of the registers that synthesis removes
+     - +4.3
+     - 0
+     - +8.5
+     - 0
+     - 0 from the router; none in sign-off's routing check or in 55 DRC windows
+     - 13,134
+   * - :doc:`release 1.4 <release_1_4>`, ECO revision
+     - 99c0e06
+     - ECO on the final database with two rounds of the spacing check, whole sign-off run
+     - +4.3
+     - 0
+     - +8.5
+     - 0
+     - 0 from the router after one round of spacing repair; none in sign-off's routing check or in 55 DRC windows
+     - 13,134

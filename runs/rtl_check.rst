@@ -318,3 +318,25 @@ passing scan-stage netlist and for the failing stitched one, and on the
 scan-stage netlist it proved every residual, sum and carry register, so the
 reading it uses agrees with the synthesized netlist on the residual sums.
 No RTL fault was found, and the RTL stays frozen.
+
+The cause: registers that synthesis removes
+-------------------------------------------
+
+The check pairs registers by name, and it has to be told where synthesis
+moved them (sign-off's help on the logic checks, equiv and rtl). Two RTL
+registers of the LMS unit have no partner in the netlist. ``base_e66[4]`` is
+1 on every cycle, and synthesis replaces it by that constant.
+``correction_carry_e67[2][39]`` has the same next state as
+``correction_carry_e67[0][5]``, and synthesis merges the two: in the RTLIL
+written after the flow's synthesis steps up to ``opt -purge``, run in a Yosys
+session of their own, that bit is tied to ``correction_carry_e67[0][5]``.
+Every register that the check reported reads one of these two arrays,
+through ``sum_e67``, ``carry_e67`` or the correction rows.
+
+Both sign-off configurations now list the two arrays under ``[[retimed]]``
+with that reason. The check alone then passed on release 1.3's final
+netlists (``signoff run --only rtl`` on copies of the configurations that
+point at that build): ``PASS rtl 7 of 7 items passed``, 372 s for the base
+and 358 s for the ECO revision, with the note that 436 of 17,613 compare
+points rest on 20,000 random cycles. Release 1.4 (:doc:`release_1_4`) is the
+whole run with the entry.
